@@ -16,6 +16,7 @@ endif
 
 ROOT := $(CURDIR)
 RESULTS := $(BUILD)/results/ihp-sg13g2/bestla_ilp/base
+FINAL_RESULTS := $(BUILD)/results/ihp-sg13g2/bestla_ilp/eco
 STAMPS := $(BUILD)/stamps
 SDC := constraints/bestla_ilp.sdc
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -31,7 +32,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/prepare_netlist.tcl flow/
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/check_place.tcl flow/check_constraints.tcl
 CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts.tcl flow/cts_balance.tcl flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk
-FINAL_INPUTS = $(STAMPS)/route flow/config.mk
+ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/eco.tcl $(SDC)
+FINAL_INPUTS = $(STAMPS)/eco flow/config.mk
 
 # Run a stage unless the hash of its inputs matches its stamp: $(1) stage, $(2) inputs, $(3) ORFS targets
 define stage
@@ -49,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final signoff check-floorplan early
+.PHONY: synth floorplan place cts route eco final signoff check-floorplan early
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
@@ -66,20 +68,25 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),do-route)
 
-final: route
-	$(call stage,final,$(FINAL_INPUTS),do-final do-gds)
+# Repair timing on the extracted routed layout, then route the repaired design again, as the variant eco
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=4_2_eco do-route)
+
+final: eco
+	$(call stage,final,$(FINAL_INPUTS),FLOW_VARIANT=eco do-final do-gds)
 
 # Full sign-off of the final layout, then the project's own checks; every check runs, and any failure fails the target
 signoff: final
 	@status=0; \
-	signoff run signoff/bestla_ilp.toml -j $(NUM_CORES) || status=1; \
-	echo "own: fourstate"; scripts/own/fourstate.sh $(RESULTS)/6_final.v || status=1; \
-	echo "own: clock_tree"; FLOW_HOME=$(FLOW_HOME) CTS_ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	signoff run signoff/bestla_ilp.toml -j $(NUM_CORES) --record || status=1; \
+	echo "own: fourstate"; scripts/own/fourstate.sh $(FINAL_RESULTS)/6_final.v || status=1; \
+	echo "own: scan_shift"; scripts/own/scan_shift.sh $(FINAL_RESULTS)/6_final.v || status=1; \
+	echo "own: clock_tree"; FLOW_HOME=$(FLOW_HOME) CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
 		openroad -exit -no_init -threads 4 scripts/own/clock_tree.tcl || status=1; \
 	echo "own: utilization"; PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
 		openroad -exit -no_init -threads 4 scripts/own/utilization.tcl || status=1; \
-	echo "own: tm2_spacing"; python3 scripts/own/tm2_spacing.py $(RESULTS)/6_final.gds bestla_ilp || status=1; \
-	echo "own: power_ratio"; scripts/own/power_ratio.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef || status=1; \
+	echo "own: tm2_spacing"; python3 scripts/own/tm2_spacing.py $(FINAL_RESULTS)/6_final.gds bestla_ilp || status=1; \
+	echo "own: power_ratio"; scripts/own/power_ratio.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 check-floorplan: place
@@ -111,8 +118,8 @@ VIEWS := build/views
 views: final
 	@mkdir -p $(VIEWS)
 	for corner in typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C; do \
-		ODB=$(RESULTS)/6_final.odb CORNER=$$corner OUT=$(VIEWS) SDC=$(SDC) \
+		ODB=$(FINAL_RESULTS)/6_final.odb CORNER=$$corner OUT=$(VIEWS) SDC=$(SDC) \
 			openroad -exit -no_init -threads 4 scripts/views.tcl || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/bestla_ilp.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/bestla_ilp.gds
 	cp $(SDC) $(VIEWS)/bestla_ilp.sdc

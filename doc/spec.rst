@@ -177,11 +177,29 @@ At the slow corner a stage has 8.333 ns less 0.25 ns of uncertainty, 5 % deratin
 Floorplan
 ~~~~~~~~~
 
-The outline is a rectangle whose width is 1.4 times its height, sized for 52 % utilization at the floorplan: core area = (standard-cell area + macro area) / 0.52, counted as OpenROAD's CORE_UTILIZATION and the sign-off utilization figure count it. The five macros take 5 x 784.48 x 191.34 = 750,512 um2. With about 850,000 um2 of standard cells after scan insertion, the core is about 3,080,000 um2, or 2,076 x 1,483 um. The outline is fixed at RTL freeze from the synthesized netlist, and ``runs/`` records the figures it came from.
+The outline is a rectangle whose width is 1.4 times its height, sized for 52 % utilization at the floorplan: core area = (standard-cell area + macro area) / 0.52, counted as OpenROAD's CORE_UTILIZATION and the sign-off utilization figure count it. The five macros take 5 x 784.48 x 191.34 = 750,512 um2. The outline was fixed at RTL freeze from the frozen netlist (run 007):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells after synthesis
+     - 779,394 um2 (36,024 cells with the macros)
+   * - Standard cells after scan replacement, as the floorplan counts them
+     - 1,004,929 um2
+   * - Macros
+     - 750,512 um2
+   * - Core
+     - 2,173.44 x 1,549.80 um (3,368,397 um2, 52.1 %)
+   * - Die
+     - 2,193.96 x 1,572.86 um
+
+The core is placed 10 um inside the die, snapped to the site and row grid.
 
 Each macro has all its signal pins on one long edge in Metal2 and its supplies in Metal4 stripes. The macros are placed from the data flow:
 
-- LB0 and LB1 sit in the north-west and north-east corners with their pins facing south, LB2 and LB3 in the south-west and south-east corners, mirrored, with their pins facing north. Between the two rows lies a band of 1,483 - 2 x 191 = 1,100 um for the logic.
+- LB0 and LB1 sit in the north-west and north-east corners with their pins facing south, LB2 and LB3 in the south-west and south-east corners, mirrored, with their pins facing north. Between the two rows lies a band of 1,550 - 2 x 191 = 1,168 um for the logic.
 - LBM stands rotated at the middle of the west edge with its pins facing east, next to the motion writer and prefetch. It leaves about 160 um of the west edge above and below it for the ``base_`` pins.
 - The north gap between LB0 and LB1 (about 500 um) takes the ``enh_`` pins, and the south gap between LB2 and LB3 takes the AXI, BIST, clock, reset and scan pins. The east edge between the corner macros takes ``rec_`` and ``mv_``.
 - The logic fills the band between the macro rows: input FIFOs, stage and writers in the west, the upsampler in the middle, the combiner, north FIFO, motion upsampler and output registers in the east.
@@ -195,4 +213,9 @@ The grid has Metal1 rails under the rows, horizontal Metal5 straps and vertical 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` and ``axi_clk`` enter in the middle of the south edge. A trunk runs to the core centre, where the unit gates sit, and balanced branches reach every flop and SRAM clock pin. Insertion delay is at most 2.7 ns at the slow corner on both clocks, with skew within 0.6 ns, because the chip balances this block against its neighbours on the same tree. The far corners lie about 1,040 + 1,480 = 2,520 um (Manhattan) from the clock entry, so the tree is budgeted level by level: a placed spine of strong buffers with hops of 400 to 500 um (about 1.3 ns), at most two gates on any path and only one beyond 1.6 mm from the entry, and about 0.4 ns of leaf buffering. With the port buffer and the gates that comes to about 2.5 ns with the 5 % late derate. The derated insertion is estimated from placed positions before the tree is built, and the structure is changed if it exceeds 2.5 ns (review finding R9). An SRAM clock pin may lead its capture register by up to 0.3 ns to help the read path.
+``clk`` and ``axi_clk`` enter in the middle of the south edge. A trunk runs to the core centre, where the unit gates sit, and balanced branches reach every flop and SRAM clock pin. Insertion delay is at most 2.7 ns at the slow corner on both clocks, with skew within 0.6 ns, because the chip balances this block against its neighbours on the same tree. The far corners lie about 1,040 + 1,480 = 2,520 um (Manhattan) from the clock entry, so the tree is budgeted level by level: a placed spine of strong buffers with hops of 400 to 500 um (about 1.3 ns), at most two gates on any path and only one beyond 1.6 mm from the entry, and about 0.4 ns of leaf buffering. With the port buffer and the gates that comes to about 2.5 ns with the 5 % late derate. The derated insertion is estimated from placed positions before the tree is built, and the structure is changed if it exceeds 2.5 ns (review finding R9). An SRAM clock pin may lead its capture register by up to 0.3 ns to help the read path. The tree is balanced so that each SRAM clock pin leads the registers by about 0.2 ns, which also eases the macro's hold time of 0.91 ns at its inputs (run 006 missed hold there by 0.235 ns with the SRAM clock 0.37 ns late).
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Timing is repaired twice. After the tree, the SDC is read again, slew and capacitance are repaired with 20 % margin, and setup and hold are repaired at the slow and fast corners with 0.1 ns margin on placement parasitics. After detailed routing, ``flow/eco.tcl`` extracts the routed layout with the kit's rules, scales capacitance by 1.12 for the slow corner and 0.88 for the fast one as sign-off does, and repairs slew, capacitance, setup and hold with 0.05 ns margin. Only new and resized cells are legalized, and only the nets they touch are routed again. Run 006 showed why the second step is needed: placement parasitics had promised +0.27 ns of setup, and the routed layout missed it by 0.26 ns on a select net whose drivers had stayed small.

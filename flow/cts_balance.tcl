@@ -170,6 +170,7 @@ proc balance {net target} {
 # is known only once its parasitics are estimated. axi_clk is brought to the same latency,
 # so that paths between the clocks see no skew.
 set ::tolerance 0.08
+set ::macro_lead 0.2
 set ::spread 0.25
 set ::padded 0
 set target ""
@@ -179,11 +180,17 @@ foreach round {1 2} {
   foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set ::arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
-  foreach pin [get_pins -quiet -filter "name == A_CLK || name == A_BIST_CLK" */u_macro/*] {
+  set macro_pins [get_pins -quiet -filter "name == A_CLK || name == A_BIST_CLK" */u_macro/*]
+  foreach pin $macro_pins {
     dict set ::arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
   if {$target eq ""} {
     set target [expr {[tcl::mathfunc::max {*}[dict values $::arrival]] - 0.02}]
+  }
+  # Let each SRAM clock pin lead the registers by 0.2 ns (the specification allows 0.3 ns ahead of the
+  # capture register): that helps the read path and the macro's 0.91 ns hold time at its inputs
+  foreach pin $macro_pins {
+    dict set ::arrival [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $::macro_lead}]
   }
   set before $::padded
   foreach port {clk axi_clk} {

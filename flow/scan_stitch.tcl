@@ -86,6 +86,10 @@ proc port_net {name} {
     utl::error FLW 931 "no port $name"
   }
   set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] findITerm X] ne "NULL"} {
@@ -95,7 +99,28 @@ proc port_net {name} {
       }
     }
   }
+  # An input that nothing read has no port buffer: put one beside the pin, since every port that switches needs one
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_[string map {[ _ ] {}} $name]"]
+    set inner [odb::dbNet_create $::block "scan_in_net_[string map {[ _ ] {}} $name]"]
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    place_beside_pin $buffer $bterm
+    return $inner
+  }
   return $net
+}
+
+# Put a port buffer at the core edge next to its pin
+proc place_beside_pin {buffer bterm} {
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$::block getCoreArea]
+  $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 10000)}] [$core yMin]
+  $buffer setPlacementStatus PLACED
 }
 
 # Return a register's Q net, creating one where Q is open
@@ -154,10 +179,7 @@ proc drive_output {name source_net} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_[string map {[ _ ] {}} $name]"]
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm X] connect $net
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$::block getCoreArea]
-  $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 10000)}] [$core yMin]
-  $buffer setPlacementStatus PLACED
+  place_beside_pin $buffer $bterm
 }
 
 # Tell whether a register's reset pin is driven by a reset rather than a tie cell

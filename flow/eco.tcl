@@ -1,0 +1,89 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/5_route.odb ../base/5_route.sdc
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(BESTLA_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract with the kit's rules and via resistances, then scale capacitance by 12 % up for the slow
+# corner and down for the fast one, which is how sign-off derives its two corners
+set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {layer ohms} $via_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+  extract_parasitics -ext_model_file $::kit_rules
+  set raw $::env(RESULTS_DIR)/$name.spef
+  write_spef $raw
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $::env(RESULTS_DIR)/${name}_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $raw > $spef
+    read_spef -corner $corner $spef
+  }
+  file delete $raw
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s, %s corner, setup %.3f ns, hold %.3f ns" $label $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+  report_tns -max -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Time the routed layout
+extract_corners 5_route_extracted
+report_slack "routed"
+
+# Note every instance's cell, to tell new and resized cells from the rest
+set masters [dict create]
+foreach instance [$block getInsts] {
+  dict set masters [$instance getName] [[$instance getMaster] getName]
+}
+remove_fillers
+
+# Repair slew and capacitance, then setup and hold at both corners on the extracted wires
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+report_slack "repaired, before routing again"
+
+# Legalize only the new and resized cells, so that every other cell keeps its place
+set locked {}
+set changed 0
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$instance getMaster] getName]} {
+    if {[$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: $changed cells new or resized"
+
+# Remove every signal wire and hand the design to global and detailed routing again. An incremental
+# detailed route stopped with DRT-1010 on new nets to the SRAM and port pins.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
