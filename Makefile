@@ -75,10 +75,16 @@ eco: route
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),FLOW_VARIANT=eco do-final do-gds)
 
-# Full sign-off of the final layout, then the project's own checks; every check runs, and any failure fails the target
+# Full sign-off of the final layout beside the project's own checks; every check runs, and any failure fails the target
+.PHONY: signoff-run own-checks
 signoff: final
+	$(MAKE) --no-print-directory -j2 -k signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/bestla_ilp.toml -j $(NUM_CORES) --record
+
+own-checks:
 	@status=0; \
-	signoff run signoff/bestla_ilp.toml -j $(NUM_CORES) --record || status=1; \
 	echo "own: fourstate"; scripts/own/fourstate.sh $(FINAL_RESULTS)/6_final.v || status=1; \
 	echo "own: scan_shift"; scripts/own/scan_shift.sh $(FINAL_RESULTS)/6_final.v || status=1; \
 	echo "own: clock_tree"; FLOW_HOME=$(FLOW_HOME) CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
