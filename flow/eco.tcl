@@ -51,10 +51,51 @@ foreach instance [$block getInsts] {
 }
 remove_fillers
 
-# Repair slew and capacitance, then setup and hold at both corners on the extracted wires
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+# Return the nets with a pin over its slew limit
+proc slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      set net [get_name [get_nets -of_objects [get_pins $pin]]]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Put a strong buffer beside the driver of each net that repair_design leaves over its slew limit
+proc buffer_slow_nets {} {
+  set count 0
+  foreach net [slew_nets] {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set instance [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
+    lassign [[$instance findITerm [get_property $driver lib_pin_name]] getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew -net_name eco_slew_net
+    incr count
+  }
+  puts "eco: $count nets buffered for slew"
+}
+
+# Repair slew and capacitance, then setup and hold at both corners on the extracted wires. The slew margin
+# keeps the SRAM inputs within the typical corner's limit (0.476 ns against 0.595 ns at the slow corner), and
+# the setup margin covers the change of wiring when the design is routed again, which cost one select net
+# 0.58 ns in run 007.
+repair_design -slew_margin 25 -cap_margin 25 -match_cell_footprint
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -verbose
+repair_design -slew_margin 25 -cap_margin 25 -match_cell_footprint
+buffer_slow_nets
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 report_slack "repaired, before routing again"
 
 # Legalize only the new and resized cells, so that every other cell keeps its place
