@@ -76,3 +76,23 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0
      - 
      - ``006-first-routed-layout.rst``
+   * - 007
+     - 64e7ae8
+     - ECO on routed parasitics, routed again, GDS; complete sign-off
+     - -0.409 (sign-off)
+     - -0.994 (sign-off, 4 endpoints)
+     - -0.019 (sign-off, fast)
+     - 0
+     - not judged (stopped)
+     - 1,076,621 (placed)
+     - ``007-eco-and-full-signoff.rst``
+   * - 008
+     - f01dd35
+     - ECO with margins, routed again, GDS; complete sign-off
+     - -0.332 (sign-off)
+     - -0.919 (sign-off, 4 endpoints)
+     - -0.021 (sign-off, fast)
+     - 0
+     - see record
+     - 1,076,621 (placed)
+     - ``008-eco-margins.rst``

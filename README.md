@@ -6,24 +6,29 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 ## Status
 
-Each figure below names its run: the bench and function checks ran at commit af2125b, run 002 at commit 1ca89af (RTL of commit 7e7edbb), run 003 at commit 3d17013, run 006 at commit 045c9d6. The design is **not signed off**: its first routed layout (run 006) has 0 routing violations and a GDS, and a first sign-off run on it failed on parasitics, electrical and slack, with rtl, structure, equiv, crossings, power and ir unable to run because of a net-naming fault that is fixed in the scripts but not yet routed again. Every open item stands in `signoff/pending`. The RTL is not frozen yet, so the outline is not in the limits.
+The figures below come from commit f01dd35 (run 008) unless a row names another run; the bench and function figures are from the same sign-off run. The design is **not signed off**. Its latest layout (run 008) has 0 routing violations, 0 antenna nets, a GDS that passes LVS, and a complete sign-off run in both modes `func` and `scan_shift` that left slack and electrical open (see `runs/008-eco-margins.rst`). Every open item stands in `signoff/pending` with its figure and cause.
 
-Closed: the specification and interface, the reference model and the 12-run testbench (both figures met), coverage (100 % of lines, 99.7 % of branches), mutants (27 of 30 and 17 of 20 caught), the FIFO proofs at depths 2, 3, 4 and 8, the choice of two lanes (`runs/001-lane-count.rst`), placement within the 5 % timing mark with the floorplan and scan check passing (`runs/002-first-placement.rst`), and a scan shift simulation through all eight chains of the placed netlist (`scripts/own/scan_shift.sh`). Open: the sign-off misses of run 006 and the checks that could not run there, and the partial-load power target, which the synthesized netlist misses (78.6 % against 55 %).
+**RTL freeze.** The RTL is frozen at commit f01dd35. Its RTL files are unchanged since commit 7e7edbb, and every layout since run 002 was built from them. From here on an RTL change needs a reason from a report, a review or a failing test. The outline that the frozen netlist gives is in `doc/spec.rst` (Floorplan).
 
-The block is flat, so no flat-timing script across levels is needed.
+Closed: the specification and interface, the reference model and the 12-run testbench (both figures met), coverage (run by CI), mutants, the FIFO proofs at depths 2, 3, 4 and 8, synthesis, floorplan, scan (eight chains, flushed on the final netlist), placement, global and detailed routing, antennas, the power grid and its static drop, LVS, equivalence, crossings, the four-state simulation and the hand-off views (`make views`). Open: setup on one select path of the upsampler (-0.332 ns at 4 endpoints), hold at the fast corner (-0.021 ns at 4 endpoints), slew at 8 SRAM inputs, the `core_clk` insertion delay (2.746 ns against 2.7 ns), both power ratios, and DRC, which was still running when these figures were written.
+
+The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either. The SDC sets no slew limit on clock paths, so no own clock-slew measurement is needed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (`bench_cycles_per_mb`) | at most 245 cycles | 197 | testbench `+test=workload` |
-| Motion answer time (`bench_motion_latency`) | at most 10 cycles | 4 | testbench `+test=workload` |
-| Placed setup slack, slow corner | no worse than -0.42 ns before routing | +0.53 ns (hold -0.65 ns before the tree) | run 002 |
-| Utilization at floorplan | 52 % | 52.1 % | run 002 |
-| Outline | width 1.4 x height | core 2,173.4 x 1,549.8 um | run 002 |
-| Clock insertion and skew | 2.7 ns, 0.6 ns | core_clk 2.19 to 2.64 ns, skew 0.45 ns; axi_clk 2.36 to 2.38 ns (routed parasitics, `scripts/own/clock_tree.tcl`) | run 006 |
-| Idle / full-load standard-cell power | at most 15 % | 10.2 % on the synthesized netlist, no parasitics (an estimate) | `scripts/own/power_ratio.sh` |
-| Partial / full-load power | at most 55 % | 78.6 % on the synthesized netlist, no parasitics (an estimate): missed | `scripts/own/power_ratio.sh` |
-| Static IR drop | 3 % per rail | not yet measured | |
-| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | not passed: setup -0.26 ns, SRAM hold -0.235 ns, 9 slews, parasitics; 14 checks pass | run 006 |
+| Throughput (`bench_cycles_per_mb`) | at most 245 cycles | 197 | sign-off bench, run 008 |
+| Motion answer time (`bench_motion_latency`) | at most 10 cycles | 4 | sign-off bench, run 008 |
+| Coverage | 90 % of lines and branches | pass | sign-off coverage, run 008 |
+| Utilization at floorplan | 52 % | 52.12 % (54.24 % placed) | `scripts/own/utilization.tcl`, run 008 |
+| Outline | width 1.4 x height | core 2,173.44 x 1,549.80 um, die 2,193.96 x 1,572.86 um | run 007 |
+| Setup, slow corner | no miss | -0.332 ns at 4 endpoints | sign-off slack, run 008 |
+| Hold, fast corner | no miss | -0.021 ns at 4 endpoints | sign-off slack, run 008 |
+| Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.264 to 2.746 ns, skew 0.482 ns; `axi_clk` 2.413 to 2.428 ns | `scripts/own/clock_tree.tcl`, run 008 |
+| Static IR drop | 3 % per rail | within limit on VDD and VSS | sign-off ir, run 008 |
+| Full-load power, typical corner | (reported) | 20.027 mW | `scripts/own/power_ratio.sh`, run 008 |
+| Idle / full-load standard-cell power | at most 15 % | 15.17 % (missed) | `scripts/own/power_ratio.sh`, run 008 |
+| Partial / full-load power | at most 55 % | 82.52 % (missed) | `scripts/own/power_ratio.sh`, run 008 |
+| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | not passed: slack and electrical open | run 008 |
 
 ## Using it
 
@@ -33,7 +38,9 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the FIFO proof, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and global placement into `build/flow` |
-| `make signoff` | every stage to GDS, then the full sign-off and the project's own checks |
+| `make final` | every stage to GDS, including the timing ECO on the routed layout (`make eco`) |
+| `make signoff` | the full sign-off in both modes beside the project's own checks on the final layout |
+| `make views` | the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/views` |
 
 `build/` may be a link to a cache folder. A stage reruns only when the content of its inputs changes.
 
@@ -46,7 +53,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `formal/` | the FIFO proof |
 | `constraints/` | the SDC for the `func` and `scan_shift` modes |
 | `flow/` | the flow settings and Tcl hooks by stage |
-| `scripts/` | the placement check and the project's own sign-off scripts |
+| `scripts/` | the placement check, the view and layout-picture generators, and the project's own sign-off scripts |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, the interface, the review table and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
