@@ -40,7 +40,10 @@ proc report_slack {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Time the routed layout
+# Time the routed layout. Every net is estimated from placement first, so that nets the repair creates or
+# changes keep an estimate of their wire, and the SPEF then overrides the nets that it covers. Without the
+# estimate, new nets were timed with wire-load models, and run 008 came out 0.63 ns worse than the ECO saw.
+estimate_parasitics -placement
 extract_corners 5_route_extracted
 report_slack "routed"
 
