@@ -56,7 +56,7 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - Far sinks behind two gates exceed the 2.7 ns insertion limit.
      - serious
      - Placed trunk of strong buffers with the first-level gates at its taps, and a derated estimate from placed positions before the tree (2.80 ns as placed, 2.46 ns with the gates moved).
-     - run 003; on extracted parasitics run 008 measured 2.264 to 2.746 ns at the slow corner, 46 ps over, so the finding stays open (``signoff/pending``)
+     - run 003; on extracted parasitics run 009 measured 2.254 to 2.701 ns at the slow corner, 1 ps over, so the finding stays open (``signoff/pending``)
    * - R10
      - Choosing lanes nearest 32,000 cells could add logic only to reach a size.
      - serious

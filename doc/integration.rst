@@ -31,7 +31,7 @@ Each timing view is written in an OpenROAD session with only its own corner load
 Clocks and resets
 -----------------
 
-Drive ``clk`` and ``axi_clk`` from one source with rising edges aligned, ``axi_clk`` at half the rate. The block's insertion delay is specified at most 2.7 ns on both clocks with skew within 0.6 ns, so that the chip's tree can balance it against the base decoder and motion compensation blocks. The latest layout (run 008) has 2.264 to 2.746 ns on ``core_clk`` and 2.413 to 2.428 ns on ``axi_clk`` at the slow corner, so ``core_clk`` is 46 ps over until the tree is balanced again. Both resets are asynchronous inputs with a minimum low time of four cycles of their own clock. Each is synchronized inside the block, so they need no timing at the top beyond a bound on their wire.
+Drive ``clk`` and ``axi_clk`` from one source with rising edges aligned, ``axi_clk`` at half the rate. The block's insertion delay is specified at most 2.7 ns on both clocks with skew within 0.6 ns, so that the chip's tree can balance it against the base decoder and motion compensation blocks. The latest layout (run 009) has 2.254 to 2.701 ns on ``core_clk`` and 2.416 to 2.424 ns on ``axi_clk`` at the slow corner, so ``core_clk`` is 1 ps over until the tree is balanced again. Both resets are asynchronous inputs with a minimum low time of four cycles of their own clock. Each is synchronized inside the block, so they need no timing at the top beyond a bound on their wire.
 
 Test
 ----

@@ -218,4 +218,4 @@ Clock structure
 Timing closure
 ~~~~~~~~~~~~~~
 
-Timing is repaired twice. After the tree, the SDC is read again, slew and capacitance are repaired with 20 % margin, and setup and hold are repaired at the slow and fast corners with 0.1 ns margin on placement parasitics. After detailed routing, ``flow/eco.tcl`` extracts the routed layout with the kit's rules, scales capacitance by 1.12 for the slow corner and 0.88 for the fast one as sign-off does, and repairs slew, capacitance, setup and hold with 0.05 ns margin. Only new and resized cells are legalized, and only the nets they touch are routed again. Run 006 showed why the second step is needed: placement parasitics had promised +0.27 ns of setup, and the routed layout missed it by 0.26 ns on a select net whose drivers had stayed small.
+Timing is repaired twice. After the tree, the SDC is read again, slew and capacitance are repaired with 20 % margin, and setup and hold are repaired at the slow and fast corners with 0.1 ns margin on placement parasitics. After detailed routing, ``flow/eco.tcl`` estimates every net from placement, then reads the routed layout's parasitics over it, extracted with the kit's rules and scaled by 1.12 for the slow corner and 0.88 for the fast one as sign-off does, so that only nets the repair changes keep an estimate. It repairs slew and capacitance with 25 % margin, setup with 0.3 ns and hold with 0.1 ns, legalizes only new and resized cells, and hands the design to global and detailed routing again. The setup margin covers the change of wiring in that second route. Run 006 showed why the second repair is needed: placement parasitics had promised +0.27 ns of setup, and the routed layout missed it by 0.26 ns on a select net whose drivers had stayed small (runs 007 to 009 record the steps since).

@@ -1,7 +1,7 @@
 Run 008: ECO with margins for the second route
 ==============================================
 
-Run 007 showed that routing every net again after the ECO undoes part of the repair. This run, at commit f01dd35, repeats the ECO on the same base route with a setup margin of 0.3 ns, a hold margin of 0.1 ns, a second slew repair after hold repair with 25 % margin, and a ``buf_4`` beside the driver of any net still over its slew limit. ``make signoff`` ran from a fresh clone at the same commit, whose ``build/flow`` was a link to the cache, so the flow stages were skipped on matching input hashes and every check ran anew. This is the layout that ``runs/layout.png`` shows, drawn from its GDS by ``scripts/layout_picture.py``. ``make views`` wrote every hand-off view from it, each timing view in a session of its own.
+Run 007 showed that routing every net again after the ECO undoes part of the repair. This run, at commit f01dd35, repeats the ECO on the same base route with a setup margin of 0.3 ns, a hold margin of 0.1 ns, a second slew repair after hold repair with 25 % margin, and a ``buf_4`` beside the driver of any net still over its slew limit. ``make signoff`` ran from a fresh clone at the same commit, whose ``build/flow`` was a link to the cache, so the flow stages were skipped on matching input hashes and every check ran anew. ``make views`` wrote every hand-off view from this layout, each timing view in a session of its own.
 
 ECO
 ---
@@ -39,11 +39,11 @@ Sign-off
    * - pass
      - lock, design, size, bench, coverage, placement, corners, grid, antenna, macros, exceptions, clocks, constrained, sdc, routing, mutants, lvs
    * - pass, but a stale pending row
-     - structure, equiv, crossings, parasitics, gatesim, power, ir, rtl
+     - structure, equiv, crossings, parasitics, gatesim, power, ir, rtl, drc (no marker in any deck, main and extra rules, 108 minutes), goals, record (17 figures written to ``runs/signoff.csv``)
    * - open
      - electrical, slack
    * - N/A
-     - frozen, rebuilt (nothing listed)
+     - frozen, rebuilt, levels, faults (nothing listed)
 
 ::
 

@@ -93,6 +93,16 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - -0.919 (sign-off, 4 endpoints)
      - -0.021 (sign-off, fast)
      - 0
-     - see record
+     - 0 markers
      - 1,076,621 (placed)
      - ``008-eco-margins.rst``
+   * - 009
+     - 49fa528
+     - ECO with placement estimates under the SPEF, routed again, GDS; sign-off but DRC
+     - -0.093 (sign-off)
+     - -0.111 (sign-off, 2 endpoints)
+     - +0.001 (sign-off, fast)
+     - 0
+     - not judged
+     - 1,076,621 (placed)
+     - ``009-eco-placement-estimates.rst``

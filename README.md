@@ -6,29 +6,31 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 ## Status
 
-The figures below come from commit f01dd35 (run 008) unless a row names another run; the bench and function figures are from the same sign-off run. The design is **not signed off**. Its latest layout (run 008) has 0 routing violations, 0 antenna nets, a GDS that passes LVS, and a complete sign-off run in both modes `func` and `scan_shift` that left slack and electrical open (see `runs/008-eco-margins.rst`). Every open item stands in `signoff/pending` with its figure and cause.
+The figures below come from commit 49fa528 (run 009) unless a row names another run. The design is **not signed off**. Its latest layout (run 009) has 0 routing violations, 0 antenna nets and a GDS, and every sign-off check but DRC ran on it in both modes `func` and `scan_shift`: all passed except slack, with setup 0.093 ns short at 2 endpoints of one select path in the upsampler (`runs/009-eco-placement-estimates.rst`). DRC was still running on that layout when it was landed. A complete `make signoff` ran on the run 008 layout from a fresh clone (commit f01dd35, `runs/008-eco-margins.rst`), DRC with no marker included, and left slack and electrical open, which run 009 then reduced to the one setup path. In both runs the flow stages were taken from the build cache on matching input hashes. Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit f01dd35. Its RTL files are unchanged since commit 7e7edbb, and every layout since run 002 was built from them. From here on an RTL change needs a reason from a report, a review or a failing test. The outline that the frozen netlist gives is in `doc/spec.rst` (Floorplan).
 
-Closed: the specification and interface, the reference model and the 12-run testbench (both figures met), coverage (run by CI), mutants, the FIFO proofs at depths 2, 3, 4 and 8, synthesis, floorplan, scan (eight chains, flushed on the final netlist), placement, global and detailed routing, antennas, the power grid and its static drop, LVS, equivalence, crossings, the four-state simulation and the hand-off views (`make views`). Open: setup on one select path of the upsampler (-0.332 ns at 4 endpoints), hold at the fast corner (-0.021 ns at 4 endpoints), slew at 8 SRAM inputs, the `core_clk` insertion delay (2.746 ns against 2.7 ns), both power ratios, and DRC, which was still running when these figures were written.
+Closed: the specification and interface, the reference model and the 12-run testbench (both figures met), coverage (run by CI), mutants, the FIFO proofs at depths 2, 3, 4 and 8, synthesis, floorplan, scan (eight chains, flushed on the final netlist), placement, global and detailed routing, antennas, hold, slew, capacitance and fan-out, the power grid and its static drop, LVS, equivalence, crossings, gate-level simulation, the four-state simulation and the hand-off views (`make views`). Open: setup on one select path (-0.093 ns), the `core_clk` insertion delay (2.701 ns against 2.7 ns), both power ratios, and DRC on the run 009 layout.
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either. The SDC sets no slew limit on clock paths, so no own clock-slew measurement is needed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (`bench_cycles_per_mb`) | at most 245 cycles | 197 | sign-off bench, run 008 |
-| Motion answer time (`bench_motion_latency`) | at most 10 cycles | 4 | sign-off bench, run 008 |
-| Coverage | 90 % of lines and branches | pass | sign-off coverage, run 008 |
-| Utilization at floorplan | 52 % | 52.12 % (54.24 % placed) | `scripts/own/utilization.tcl`, run 008 |
+| Throughput (`bench_cycles_per_mb`) | at most 245 cycles | 197 | sign-off bench, run 009 |
+| Motion answer time (`bench_motion_latency`) | at most 10 cycles | 4 | sign-off bench, run 009 |
+| Coverage | 90 % of lines and branches | pass | sign-off coverage, run 009 |
+| Utilization at floorplan | 52 % | 52.12 % (54.24 % placed) | `scripts/own/utilization.tcl`, run 009 |
 | Outline | width 1.4 x height | core 2,173.44 x 1,549.80 um, die 2,193.96 x 1,572.86 um | run 007 |
-| Setup, slow corner | no miss | -0.332 ns at 4 endpoints | sign-off slack, run 008 |
-| Hold, fast corner | no miss | -0.021 ns at 4 endpoints | sign-off slack, run 008 |
-| Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.264 to 2.746 ns, skew 0.482 ns; `axi_clk` 2.413 to 2.428 ns | `scripts/own/clock_tree.tcl`, run 008 |
-| Static IR drop | 3 % per rail | within limit on VDD and VSS | sign-off ir, run 008 |
-| Full-load power, typical corner | (reported) | 20.027 mW | `scripts/own/power_ratio.sh`, run 008 |
-| Idle / full-load standard-cell power | at most 15 % | 15.17 % (missed) | `scripts/own/power_ratio.sh`, run 008 |
-| Partial / full-load power | at most 55 % | 82.52 % (missed) | `scripts/own/power_ratio.sh`, run 008 |
-| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | not passed: slack and electrical open | run 008 |
+| Setup, slow corner | no miss | -0.093 ns at 2 endpoints | sign-off slack, run 009 |
+| Hold, every corner and mode | no miss | +0.001 ns | sign-off slack, run 009 |
+| Slew, capacitance, fan-out, port buffers | no miss | pass | sign-off electrical, run 009 |
+| Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.254 to 2.701 ns, skew 0.447 ns; `axi_clk` 2.416 to 2.424 ns | `scripts/own/clock_tree.tcl`, run 009 |
+| Static IR drop | 3 % per rail | within limit on VDD and VSS | sign-off ir, run 009 |
+| DRC | no marker | no marker | sign-off drc, run 008 (run 009 not judged) |
+| Full-load power, typical corner | (reported) | 20.000 mW | `scripts/own/power_ratio.sh`, run 009 |
+| Idle / full-load standard-cell power | at most 15 % | 15.13 % (missed) | `scripts/own/power_ratio.sh`, run 009 |
+| Partial / full-load power | at most 55 % | 82.47 % (missed) | `scripts/own/power_ratio.sh`, run 009 |
+| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | not passed: one setup path open | runs 008 and 009 |
 
 ## Using it
 
