@@ -219,7 +219,7 @@ The AXI4-Lite slave has 32-bit data and a 12-bit byte address, and runs on ``axi
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x494C, [15:8] 0x01, [7:0] ``LANES``
+     - [31:16] 0x494C, [15:8] 0x02, [7:0] ``LANES``
    * - 0x004
      - CTRL
      - WO, reads 0
@@ -235,15 +235,34 @@ The AXI4-Lite slave has 32-bit data and a 12-bit byte address, and runs on ``axi
    * - 0x010
      - IRQ_STATUS
      - R/W1C, reset 0
-     - [0] DONE; [1] FRAME_ERROR; [2] SIZE_ERROR
+     - [0] DONE; [1] FRAME_ERROR; [2] SIZE_ERROR; [3] RES_PRED_ERROR
    * - 0x014
      - IRQ_ENABLE
      - RW, reset 0
-     - [2:0] as IRQ_STATUS
+     - [3:0] as IRQ_STATUS
+   * - 0x018
+     - PICTURE
+     - RW, reset 0x1
+     - [0] RES_PRED: 1 lets the macroblocks of the next picture use residual prediction, 0 states that none of them does
 
 Unmapped addresses and unused register bits read 0, and writes to them are ignored. Every response is OKAY. The write address and write data may arrive in either order or together, and one write and one read may be outstanding at a time. A write is performed in the cycle after the later of its two handshakes, and BVALID rises in the cycle after that. A read is performed in the cycle after its handshake, and RVALID rises in the cycle after that. If a read and a write are performed in the same cycle, the read returns the value from before the write. BVALID and RVALID stay high until the cycle in which BREADY and RREADY are high. Every input except BREADY and RREADY is registered before it is used, so the block cannot see a handshake until the cycle after it. Each of AWREADY, WREADY and ARREADY is therefore high for one cycle at a time, and while the slave is idle it is high every other cycle. Address bits 1:0 are ignored, and byte strobes apply to every register, the START and clear bits included.
 
-A START write with WIDTH 0, WIDTH above 64 or HEIGHT 0 starts nothing and sets SIZE_ERROR. A legal START starts a picture if the core is idle, out of reset and not in BIST mode, and is dropped otherwise, with no IRQ_STATUS bit set. A read performed at least one ``axi_clk`` cycle after the START write is performed sees BUSY at 1. The core copies WIDTH and HEIGHT at the start, so a later SIZE write affects only the next picture. The picture ends when its last reconstructed beat has been taken and its last motion answer given. DONE is then set and BUSY falls, within 8 core cycles. If a write to IRQ_STATUS clears a bit in the cycle in which its event arrives, the bit stays set.
+A START write with WIDTH 0, WIDTH above 64 or HEIGHT 0 starts nothing and sets SIZE_ERROR. A legal START starts a picture if the core is idle, out of reset and not in BIST mode, and is dropped otherwise, with no IRQ_STATUS bit set. A read performed at least one ``axi_clk`` cycle after the START write is performed sees BUSY at 1. The core copies WIDTH, HEIGHT and PICTURE.RES_PRED at the start, so a later write to SIZE or PICTURE affects only the next picture, whenever it comes. The picture ends when its last reconstructed beat has been taken, its last motion answer given and its last base residual block taken. DONE is then set and BUSY falls, within 8 core cycles. If a write to IRQ_STATUS clears a bit in the cycle in which its event arrives, the bit stays set.
+
+Residual prediction control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The driver clears PICTURE.RES_PRED before the START of a picture in which no slice can use residual prediction (in every enhancement slice header of the picture, the adaptive and the default residual prediction flags are 0). The block then needs no base residual for that picture and keeps its residual path switched off, which saves most of its power at that load. Leave RES_PRED at 1 for every other picture.
+
+A picture started with RES_PRED at 0 behaves as follows.
+
+- The base residual stream is still taken, at the normal handshake and in order. The block counts the picture's 24 x ``WIDTH`` x ``HEIGHT`` blocks, those that arrived before the START included, and discards them, so the base source needs no change. Blocks of the picture that arrive while it runs are not stored, and ``base_res_ready`` can stay high while they arrive. Blocks that the source sends after the picture's last one belong to the next picture and are kept in the input FIFO, as for any picture.
+- The north stream does not wait for base data. Every macroblock is reconstructed as with ``enh_res_pred`` at 0.
+- A macroblock whose first beat has ``enh_res_pred`` at 1 is reconstructed as with ``enh_res_pred`` at 0, and it sets IRQ_STATUS.RES_PRED_ERROR. Nothing else changes.
+- DONE waits until the picture's last base residual block has been taken, so the base source must still send every block of the picture.
+- The motion path is not affected.
+
+A picture started with RES_PRED at 1 behaves as the rest of this document describes, and RES_PRED_ERROR is never set by it. A write to PICTURE while a picture runs affects only the next picture. A write during a core reset is kept, since the register domain keeps running. A register-domain reset returns RES_PRED to 1, so the driver must write it again before the next picture without residual prediction. The control has no effect on BIST or scan.
 
 SRAM BIST (south)
 -----------------

@@ -60,7 +60,7 @@ The partition is judged on the four answered entries ``A0`` to ``A3``, compared 
 Picture control
 ~~~~~~~~~~~~~~~
 
-A picture starts with a START write and ends when its last reconstructed beat has been taken and its last motion answer given (``doc/interface.rst``, Register interface). At the start the core copies WIDTH and HEIGHT and empties the line-buffer and stage slots. Only the contents of the memories survive a picture, and they are never read before they are written again. The input FIFOs keep whatever the sources sent early.
+A picture starts with a START write and ends when its last reconstructed beat has been taken and its last motion answer given (``doc/interface.rst``, Register interface). At the start the core copies WIDTH, HEIGHT and PICTURE.RES_PRED and empties the line-buffer and stage slots. A picture without residual prediction also ends only when its last base residual block has been taken. Only the contents of the memories survive a picture, and they are never read before they are written again. The input FIFOs keep whatever the sources sent early.
 
 Design
 ------
@@ -112,6 +112,10 @@ Residual path
 ``ilp_lb_write`` takes base blocks from the base residual FIFO in arrival order, but only while a picture runs and until the picture's base macroblocks are all taken. Upper blocks go to the residual stage, slot (``n`` mod 2) for the ``n``-th base macroblock of the picture, one word a block with its transform flag. Lower blocks go to the residual line buffer. Base macroblock ``bx`` owns words 8 ``bx`` to 8 ``bx`` + 7 of the four residual macros, which act as one 512 x 256 memory (macro ``m`` holds bits 64 ``m`` to 64 ``m`` + 63 of a word). Words 8 ``bx`` to 8 ``bx`` + 3 hold the set of enhancement macroblock 2 ``bx`` and the next four words that of 2 ``bx`` + 1. In a set of 1024 bits, block ``j`` (0 to 3 luma, 4 Cb, 5 Cr) takes bits 144 ``j`` to 144 ``j`` + 143 and bit 864 is the quadrant's transform flag. A block that spans two words is written in two cycles with bit masks, so no assembly word is needed (review finding R11). A 64-macroblock row fills all 512 words.
 
 For each enhancement macroblock in raster order, ``ilp_seq`` waits until its slot is full: the stage slot in an even row, the line-buffer slot ``bx`` in an odd row. It then lets ``ilp_res_upsampler`` take the first north beat. If ``enh_res_pred`` is 1 on that beat, the upsampler loads the six blocks, from the stage in one cycle or through ``ilp_lb_read`` in four reads, into the free half of its block buffer. If it is 0, nothing is read and the upsampler's clock gate stays shut. Either way the slot is released when the macroblock's second enhancement macroblock (2 ``bx`` + 1) has passed the load step, whether or not it read the slot (review finding R4). The writer waits for an empty slot before it writes the first block that belongs to it, and sets the slot full when the slot's last write has landed (review finding R3).
+
+A picture started with PICTURE.RES_PRED at 0 (``doc/interface.rst``, Residual prediction control) uses no base residual. ``ilp_lb_write`` then counts the picture's base blocks down from 24 x ``WIDTH`` x ``HEIGHT``. It pops the blocks that wait in the base residual FIFO without reading them, and it marks each block that can still belong to the picture before it arrives, so that the FIFO takes it at the handshake but neither loads its input register nor stores it. The mark is set only while more of the picture's blocks are due than the FIFO and its input register already hold, with one more for a transfer not yet seen, so a block of the next picture is never dropped. The last few blocks of a picture can therefore pass through the FIFO and be popped. ``ilp_seq`` lets every macroblock start without a slot and ends the picture only when the count reaches 0. The residual stage, the writer and reader, the four residual macros and the upsampler stay gated for the whole picture, and every macroblock is combined with ``up'`` at 0. A first beat with ``enh_res_pred`` at 1 raises a RES_PRED_ERROR event instead.
+
+In a picture with residual prediction, a macroblock with ``enh_res_pred`` at 0 costs little as well. Its beats leave the pipeline at stage 1: while the steps behind stage 1 are empty, the combiner takes a beat without residual prediction straight from stage 1, so the data registers of stages 2 to 4 and the upsampler stay still. The base residual FIFO has no output register, because the writer's block register takes the word at the pop, and ``ilp_seq`` clocks the line-buffer slot flags only when one of them changes.
 
 The filter works on one north beat a cycle in a pipeline of registered steps: select the two base rows, horizontal pass, vertical pass and rounding, combine and clip, output register. Operand isolation holds the upsampler's operands at 0 behind the line-buffer capture registers, and the combiner's upsampled input at 0, from a registered flag, while a macroblock has ``enh_res_pred`` at 0. The output stage is a skid buffer of at least two beats whose output registers take ``rec_ready`` directly (review finding R7, second review case 3).
 
@@ -167,7 +171,7 @@ Clock gating and isolation
 
 Each unit has a coarse clock gate near the root of the tree, so that an idle block toggles little more than the trunk. Register banks (FIFO words, stage words, block-buffer halves, capture registers) have fine gates below it, and each SRAM has its own gate, enabled by an access or by BIST mode. Every gate is an ``ilp_clock_gate`` instance, and its enable comes straight from a register, because a gate's clock arrives earlier than its registers' clocks and that difference is taken from the enable path.
 
-Full load is the workload: back-to-back macroblocks with residual prediction and a motion request in every macroblock. Partial load is the same traffic with ``enh_res_pred`` at 0 in every macroblock, while the picture still buffers base residuals. Idle is both clocks running with no traffic, after configuration. The targets are idle standard-cell power at most 15 % of full-load standard-cell power, and partial-load power at most 55 % of full-load power, all from the final netlist with extracted parasitics.
+Full load is the workload: back-to-back macroblocks with residual prediction and a motion request in every macroblock. Partial load is the same traffic with ``enh_res_pred`` at 0 in every macroblock and PICTURE.RES_PRED at 0, while the base source still offers every residual block, so that the saving is the block's own. Partial load with RES_PRED at 1 (the per-macroblock savings alone) is reported too, without a bound. Idle is both clocks running with no traffic, after configuration. The targets are idle standard-cell power at most 15 % of full-load standard-cell power, and partial-load power at most 55 % of full-load power, all from the final netlist with extracted parasitics, at the typical corner and with the testbench's activity.
 
 Timing
 ~~~~~~

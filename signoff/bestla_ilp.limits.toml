@@ -109,3 +109,9 @@ max = 245
 [[goal]]
 figure = "bench_motion_latency"
 max = 10
+
+# Outline fixed at RTL freeze: die 2,193.96 x 1,572.86 um (core 2,173.44 x 1,549.80 um, width 1.40 x height, 52 % utilization of the frozen netlist with its macros)
+[[goal]]
+figure = "die_area_um2"
+min = 3450700
+max = 3450900
