@@ -40,7 +40,7 @@ Each reset is synchronized in its own domain, assertion and release alike, by tw
 
 While the core domain is in reset, ``base_res_ready``, ``base_mv_ready``, ``enh_ready`` and ``mv_req_ready`` are low, ``rec_valid``, ``mv_ans_valid`` and ``bist_dout`` are 0, and every FIFO, buffer and picture state is cleared. A transfer completed in the two or three cycles between the pin falling and the domain entering reset is discarded. After the core reset the block is idle: software starts a new picture, and every source begins again at the start of a picture. The register domain keeps running. It reads STATUS.CORE_RESET as 1 and STATUS.BUSY as 0, and a picture cut short by the reset raises no DONE. A START written while the core is in reset is dropped.
 
-While the register domain is in reset, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low, and every register returns to its reset value. A picture in flight is not disturbed, because the core copied the size at its start. Its DONE event is dropped if it comes while the register domain is in reset. An event that comes in the cycle in which the register domain leaves reset may be kept or dropped.
+While the register domain is in reset, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low, and every register returns to its reset value. A picture in flight is not disturbed, because the core copied the size and PICTURE.RES_PRED at its start. Its events (DONE, FRAME_ERROR and RES_PRED_ERROR) are dropped if they come while the register domain is in reset. An event that comes in the cycle in which the register domain leaves reset may be kept or dropped.
 
 In the first cycle after a domain leaves reset its ports are still not ready. Ready outputs rise at the next rising edge of the domain's clock at the earliest, and a source may hold its valid high from the first cycle after the pin rises.
 
@@ -102,9 +102,9 @@ A motion entry has these fields. An entry with both use flags at 0 is intra.
    * - 63
      - list 1 in use
 
-The two base streams are independent, and the block may hold either one while it takes the other. A source must never make one stream wait for the other. Beats sent before a picture starts stay in the input FIFOs and are used by the next picture, since nothing is taken from a base FIFO for a picture before its start, and only a core reset empties them. A source may therefore send the next picture's data as soon as the block takes it. The north FIFO keeps early beats in the same way. How many beats each FIFO takes before the start is not specified, since it follows the FIFO depths.
+The two base streams are independent, and the block may hold either one while it takes the other. A source must never make one stream wait for the other. Beats sent before a picture starts stay in the input FIFOs and are used by the next picture (or discarded with it, for residual blocks of a picture without residual prediction), since nothing is taken from a base FIFO for a picture before its start, and only a core reset empties them. A source may therefore send the next picture's data as soon as the block takes it. The north FIFO keeps early beats in the same way. How many beats each FIFO takes before the start is not specified, since it follows the FIFO depths.
 
-Upper halves of base macroblocks are not buffered in memory. The block holds the residual and motion of two base macroblocks ahead of the enhancement stream, so during an even enhancement row the base source must deliver one base macroblock (24 blocks and 16 entries) within each time of two enhancement macroblocks, 2 x (``BEATS`` + 32) cycles (448 at two lanes). During odd rows the block takes base data only as line-buffer slots free up, and the base ports stall for most of the row.
+Upper halves of base macroblocks are not buffered in memory. The block holds the residual and motion of two base macroblocks ahead of the enhancement stream, so during an even enhancement row the base source must deliver one base macroblock (24 blocks and 16 entries) within each time of two enhancement macroblocks, 2 x (``BEATS`` + 32) cycles (448 at two lanes). During odd rows the block takes base data only as line-buffer slots free up, and the base ports stall for most of the row. In a picture without residual prediction the residual port does not stall for slots (Residual prediction control).
 
 Enhancement input (north)
 -------------------------
@@ -256,13 +256,14 @@ The driver clears PICTURE.RES_PRED before the START of a picture in which no sli
 
 A picture started with RES_PRED at 0 behaves as follows.
 
-- The base residual stream is still taken, at the normal handshake and in order. The block counts the picture's 24 x ``WIDTH`` x ``HEIGHT`` blocks, those that arrived before the START included, and discards them, so the base source needs no change. Blocks of the picture that arrive while it runs are not stored, and ``base_res_ready`` can stay high while they arrive. Blocks that the source sends after the picture's last one belong to the next picture and are kept in the input FIFO, as for any picture.
-- The north stream does not wait for base data. Every macroblock is reconstructed as with ``enh_res_pred`` at 0.
-- A macroblock whose first beat has ``enh_res_pred`` at 1 is reconstructed as with ``enh_res_pred`` at 0, and it sets IRQ_STATUS.RES_PRED_ERROR. Nothing else changes.
-- DONE waits until the picture's last base residual block has been taken, so the base source must still send every block of the picture.
+- The blocks of the picture are exactly the first 24 x ``WIDTH`` x ``HEIGHT`` base residual blocks transferred after the last block of the previous picture (or after a core reset), those sent before the START included. The block takes them at the normal handshake and in order, and discards them, so the base source needs no change. No other block is discarded. Blocks that the source sends after the picture's last one belong to the next picture and are kept in the input FIFO, as for any picture.
+- Discarded blocks take no room in the input FIFO. Within 8 core cycles of the picture's start ``base_res_ready`` is high, and it stays high until the picture's last block has been transferred. It then follows the room in the FIFO, as for any picture.
+- The residual port does not stall for line-buffer slots, in odd rows either, and the north stream does not wait for base data. Every macroblock is reconstructed as with ``enh_res_pred`` at 0.
+- A macroblock whose first beat (as the block counts beats) has ``enh_res_pred`` at 1 is reconstructed as with ``enh_res_pred`` at 0, and it sets IRQ_STATUS.RES_PRED_ERROR. The bit is set when that beat is taken from the north FIFO, so always before the DONE of its picture. Nothing else changes.
+- The picture ends only when its last base residual block has been taken and discarded, in addition to the conditions of every picture. If the base source sends fewer blocks, the picture does not end: BUSY stays 1, a START is dropped and BIST mode is not entered until the last block arrives or the core is reset. A core reset ends the picture without DONE.
 - The motion path is not affected.
 
-A picture started with RES_PRED at 1 behaves as the rest of this document describes, and RES_PRED_ERROR is never set by it. A write to PICTURE while a picture runs affects only the next picture. A write during a core reset is kept, since the register domain keeps running. A register-domain reset returns RES_PRED to 1, so the driver must write it again before the next picture without residual prediction. The control has no effect on BIST or scan.
+A picture started with RES_PRED at 1 behaves as the rest of this document describes, and RES_PRED_ERROR is never set by it. A write to PICTURE while a picture runs affects only the next picture. A write during a core reset is kept, since the register domain keeps running, and the core's own copy returns to 1 with its reset. A register-domain reset returns RES_PRED to 1, so the driver must write it again before the next picture without residual prediction. The control has no effect on BIST or scan.
 
 SRAM BIST (south)
 -----------------

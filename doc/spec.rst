@@ -76,7 +76,7 @@ Units
    * - ``bestla_ilp``
      - the top: port registers, unit instances, the five SRAM wrappers
    * - ``ilp_fifo``
-     - input FIFO in the style of the block-RAM FIFO of the Verification Reports (fifo_bram): read data one cycle after the read, with a valid flag, full and empty exact; three instances (base residual depth 4, base motion depth 4, north depth 8, 38 bits wide at two lanes)
+     - input FIFO in the style of the block-RAM FIFO of the Verification Reports (fifo_bram): read data one cycle after the read, with a valid flag, full and empty exact; three instances (base residual depth 4, base motion depth 4, north depth 8, 38 bits wide at two lanes); the base residual instance can also drop a marked beat at the handshake and pop a word unread
    * - ``ilp_stage``
      - two slots of upper-half data, one instance for residual (12 blocks a slot) and one for motion (8 entries a slot)
    * - ``ilp_lb_write``
@@ -113,9 +113,13 @@ Residual path
 
 For each enhancement macroblock in raster order, ``ilp_seq`` waits until its slot is full: the stage slot in an even row, the line-buffer slot ``bx`` in an odd row. It then lets ``ilp_res_upsampler`` take the first north beat. If ``enh_res_pred`` is 1 on that beat, the upsampler loads the six blocks, from the stage in one cycle or through ``ilp_lb_read`` in four reads, into the free half of its block buffer. If it is 0, nothing is read and the upsampler's clock gate stays shut. Either way the slot is released when the macroblock's second enhancement macroblock (2 ``bx`` + 1) has passed the load step, whether or not it read the slot (review finding R4). The writer waits for an empty slot before it writes the first block that belongs to it, and sets the slot full when the slot's last write has landed (review finding R3).
 
-A picture started with PICTURE.RES_PRED at 0 (``doc/interface.rst``, Residual prediction control) uses no base residual. ``ilp_lb_write`` then counts the picture's base blocks down from 24 x ``WIDTH`` x ``HEIGHT``. It pops the blocks that wait in the base residual FIFO without reading them, and it marks each block that can still belong to the picture before it arrives, so that the FIFO takes it at the handshake but neither loads its input register nor stores it. The mark is set only while more of the picture's blocks are due than the FIFO and its input register already hold, with one more for a transfer not yet seen, so a block of the next picture is never dropped. The last few blocks of a picture can therefore pass through the FIFO and be popped. ``ilp_seq`` lets every macroblock start without a slot and ends the picture only when the count reaches 0. The residual stage, the writer and reader, the four residual macros and the upsampler stay gated for the whole picture, and every macroblock is combined with ``up'`` at 0. A first beat with ``enh_res_pred`` at 1 raises a RES_PRED_ERROR event instead.
+A picture started with PICTURE.RES_PRED at 0 (``doc/interface.rst``, Residual prediction control) uses no base residual. At its start ``ilp_lb_write`` loads a 19-bit count of the picture's blocks still due with 24 x ``WIDTH`` x ``HEIGHT`` (at most 391,680), and takes one off for each block that it pops from the base residual FIFO unread and for each block that the FIFO drops. A block is marked for dropping before it arrives: the FIFO then takes it at the handshake but neither loads its input register nor stores it. The mark for the transfer of cycle ``t`` + 1 is set in cycle ``t`` only while the count after this cycle exceeds the FIFO's entries after this cycle plus the current ``base_res_ready``, which stands for a transfer not yet seen, so a block of the next picture is never dropped. The last block or two of a picture can therefore be stored and popped unread. The count covers blocks popped or dropped, not transfers, and ``ilp_seq`` ends the picture only when it reaches 0.
 
-In a picture with residual prediction, a macroblock with ``enh_res_pred`` at 0 costs little as well. Its beats leave the pipeline at stage 1: while the steps behind stage 1 are empty, the combiner takes a beat without residual prediction straight from stage 1, so the data registers of stages 2 to 4 and the upsampler stay still. The base residual FIFO has no output register, because the writer's block register takes the word at the pop, and ``ilp_seq`` clocks the line-buffer slot flags only when one of them changes.
+For the whole picture the gates of the residual stage, the writer's block register and write path, ``ilp_lb_read``, LB0 to LB3 and the upsampler's block buffer and filter stay shut, and every macroblock starts without a slot and is combined with ``up'`` at 0. Only the count, the mark, the FIFO's capture registers and its words for a stored block keep running. A first beat with ``enh_res_pred`` at 1 raises a RES_PRED_ERROR event instead.
+
+In a picture with residual prediction, a macroblock with ``enh_res_pred`` at 0 costs little as well. Its beats leave the pipeline at stage 1: the combiner takes a beat without residual prediction straight from stage 1 once no older beat is in stages 2 to 4, so the data registers of those stages and the upsampler stay still. Such a beat waits in stage 1 while older beats drain, which costs three cycles where a macroblock without residual prediction follows one with it. ``ilp_seq`` clocks the line-buffer slot flags only in a cycle that can change one.
+
+The row selects of stage 1 are decoded to one bit for each line of each block of the block buffer (48 bits for each of the two rows), so that a select bit drives only the 36 bits of its line and is placed beside them. Run 009 missed setup on a select bit that drove a line of every block across the block buffer.
 
 The filter works on one north beat a cycle in a pipeline of registered steps: select the two base rows, horizontal pass, vertical pass and rounding, combine and clip, output register. Operand isolation holds the upsampler's operands at 0 behind the line-buffer capture registers, and the combiner's upsampled input at 0, from a registered flag, while a macroblock has ``enh_res_pred`` at 0. The output stage is a skid buffer of at least two beats whose output registers take ``rec_ready`` directly (review finding R7, second review case 3).
 
@@ -155,7 +159,7 @@ Clocks and resets
      - 16.666 ns
      - the AXI4-Lite slave and the register file
 
-Both clocks come from one source with rising edges aligned, so they are timed together and no path between them has a synchronizer. Every register-domain output that the core reads holds for two core cycles. The start request is one ``axi_clk`` cycle long, and the core acts on its rising edge once, through an edge-detect register whose reset value is 1, so a request that is still high as the core leaves reset starts nothing. Each core event (DONE, FRAME_ERROR) is a pulse of exactly two core cycles, so one ``axi_clk`` edge samples it once.
+Both clocks come from one source with rising edges aligned, so they are timed together and no path between them has a synchronizer. Every register-domain output that the core reads holds for two core cycles. The start request is one ``axi_clk`` cycle long, and the core acts on its rising edge once, through an edge-detect register whose reset value is 1, so a request that is still high as the core leaves reset starts nothing. Each core event (DONE, FRAME_ERROR, RES_PRED_ERROR) is a pulse of exactly two core cycles, so one ``axi_clk`` edge samples it once.
 
 Each reset is synchronized in its own domain by ``ilp_reset_sync``, assertion as well as release, and the synchronizer's output drives the asynchronous reset pins of every register of the domain. Every register of a domain therefore changes only at an edge of its clock, also when the reset asserts, and every path into the other domain is timed. An asynchronously asserted reset would change a register that the other domain samples between its edges (second review case 2). A reset clears only its own domain. The minimum length of four cycles of the domain's clock covers the two synchronizer stages, a metastable first stage and one cycle in reset. No handshake crosses the domains, so nothing else must be cleared. ``doc/interface.rst`` (Clocks and resets) lists what each domain sees while the other is in reset.
 

@@ -36,10 +36,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The core is sized from cells after scan replacement, width 1.4 times height
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.7143
-export CORE_MARGIN = 10
+# The outline was fixed at RTL freeze from 52 % utilization of the frozen netlist, width 1.4 times height
+export DIE_AREA = 0 0 2193.955 1572.855
+export CORE_AREA = 10.08 11.34 2183.52 1561.14
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/prepare_netlist.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

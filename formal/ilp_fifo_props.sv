@@ -30,12 +30,16 @@ module ilp_fifo_props #(
     .in_valid (in_valid),
     .in_data  (in_data),
     .in_ready (in_ready),
+    .in_drop_next (1'b0),
+    .in_dropped (),
     .rd_en    (rd_en),
+    .skip     (1'b0),
     .rd_data  (rd_data),
     .rd_valid (rd_valid),
     .empty    (empty),
     .full     (full),
-    .count    (count)
+    .count    (count),
+    .count_next ()
   );
 
   logic             accept;

@@ -151,6 +151,14 @@ module bestla_ilp #(
   logic [63:0]         macro_bist_din;
   logic [63:0]         macro_bist_bm;
   logic [5*64-1:0]     capture;
+  logic                cfg_res_pred;
+  logic                res_pred_error_event;
+  logic                residual_on;
+  logic                discard_on;
+  logic                base_done;
+  logic                res_pred_error;
+  logic                lb_set_next;
+  logic                mb_passed_next;
 
   // Tie the scan outputs until the chains are stitched
   assign scan_out = '0;
@@ -199,12 +207,14 @@ module bestla_ilp #(
     .irq               (irq),
     .cfg_width         (cfg_width),
     .cfg_height        (cfg_height),
+    .cfg_res_pred      (cfg_res_pred),
     .start             (start),
     .core_busy         (busy),
     .core_bist         (bist_active),
     .core_reset        (~core_rst_n),
     .done_event        (done_event),
-    .frame_error_event (frame_error_event)
+    .frame_error_event (frame_error_event),
+    .res_pred_error_event (res_pred_error_event)
   );
 
   // Sequence the pictures
@@ -215,21 +225,28 @@ module bestla_ilp #(
     .start             (start),
     .cfg_width         (cfg_width),
     .cfg_height        (cfg_height),
+    .cfg_res_pred      (cfg_res_pred),
     .bist_request      (bist_request),
     .bist_active       (bist_active),
     .busy              (busy),
     .pic_start         (pic_start),
+    .residual_on       (residual_on),
+    .discard_on        (discard_on),
     .width             (width),
     .height            (height),
     .done_event        (done_event),
     .frame_error_event (frame_error_event),
+    .res_pred_error_event (res_pred_error_event),
     .mv_done           (mv_done),
     .upsampler_idle    (upsampler_idle),
     .combiner_idle     (combiner_idle),
     .frame_error       (frame_error),
+    .res_pred_error    (res_pred_error),
+    .base_done         (base_done),
     .stage_set         (stage_set),
     .stage_set_slot    (stage_set_slot),
     .lb_set            (lb_set),
+    .lb_set_next       (lb_set_next),
     .lb_set_slot       (lb_set_slot),
     .stage_full        (stage_full),
     .lb_full           (lb_full),
@@ -237,7 +254,8 @@ module bestla_ilp #(
     .odd_row           (odd_row),
     .stage_slot        (stage_slot),
     .column            (column),
-    .mb_passed         (mb_passed)
+    .mb_passed         (mb_passed),
+    .mb_passed_next    (mb_passed_next)
   );
 
   // Write base residuals to the stage and the residual line buffer
@@ -249,15 +267,18 @@ module bestla_ilp #(
     .base_res_data  (base_res_data),
     .base_res_t8x8  (base_res_t8x8),
     .base_res_ready (base_res_ready),
-    .busy           (busy),
     .pic_start      (pic_start),
+    .residual_on    (residual_on),
+    .discard_on     (discard_on),
     .width          (width),
     .height         (height),
+    .base_done      (base_done),
     .stage_full     (stage_full),
     .lb_full        (lb_full),
     .stage_set      (stage_set),
     .stage_set_slot (stage_set_slot),
     .lb_set         (lb_set),
+    .lb_set_next    (lb_set_next),
     .lb_set_slot    (lb_set_slot),
     .stage_rd_slot  (stage_slot),
     .stage_rd_data  (stage_data),
@@ -277,7 +298,7 @@ module bestla_ilp #(
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .busy        (busy),
+    .busy        (residual_on),
     .start       (lb_start),
     .column      (column),
     .rd_req      (lb_rd_req),
@@ -303,11 +324,14 @@ module bestla_ilp #(
     .enh_last     (enh_last),
     .busy         (busy),
     .pic_start    (pic_start),
+    .residual_on  (residual_on),
     .mb_ready     (mb_ready),
     .odd_row      (odd_row),
     .odd_column   (column[0]),
     .mb_passed    (mb_passed),
+    .mb_passed_next (mb_passed_next),
     .frame_error  (frame_error),
+    .res_pred_error (res_pred_error),
     .idle         (upsampler_idle),
     .stage_data   (stage_data),
     .lb_start     (lb_start),

@@ -28,12 +28,14 @@ module ilp_axi_regs #(
   output logic        irq,
   output logic [6:0]  cfg_width,
   output logic [7:0]  cfg_height,
+  output logic        cfg_res_pred,
   output logic        start,
   input  logic        core_busy,
   input  logic        core_bist,
   input  logic        core_reset,
   input  logic        done_event,
-  input  logic        frame_error_event
+  input  logic        frame_error_event,
+  input  logic        res_pred_error_event
 );
 
   localparam logic [9:0] ID_WORD = 10'h000;
@@ -42,6 +44,7 @@ module ilp_axi_regs #(
   localparam logic [9:0] STATUS_WORD = 10'h003;
   localparam logic [9:0] IRQ_STATUS_WORD = 10'h004;
   localparam logic [9:0] IRQ_ENABLE_WORD = 10'h005;
+  localparam logic [9:0] PICTURE_WORD = 10'h006;
 
   logic        aw_valid;
   logic        aw_ready;
@@ -63,12 +66,12 @@ module ilp_axi_regs #(
   logic        read_go;
   logic        start_write;
   logic        size_legal;
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_status_next;
-  logic [2:0]  irq_enable;
-  logic [2:0]  irq_enable_next;
-  logic [2:0]  irq_clear;
-  logic [2:0]  irq_set;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_status_next;
+  logic [3:0]  irq_enable;
+  logic [3:0]  irq_enable_next;
+  logic [3:0]  irq_clear;
+  logic [3:0]  irq_set;
   logic [31:0] read_value;
 
   // Capture the request pins. A handshake at an edge is known in the cycle
@@ -146,6 +149,7 @@ module ilp_axi_regs #(
     if (!rst_n) begin
       cfg_width <= '0;
       cfg_height <= '0;
+      cfg_res_pred <= 1'b1;
       start <= 1'b0;
     end else begin
       if (write_go && aw_word == SIZE_WORD && w_byte0) begin
@@ -154,17 +158,20 @@ module ilp_axi_regs #(
       if (write_go && aw_word == SIZE_WORD && w_byte2) begin
         cfg_height <= w_height;
       end
+      if (write_go && aw_word == PICTURE_WORD && w_byte0) begin
+        cfg_res_pred <= w_low[0];
+      end
       start <= start_write & size_legal;
     end
   end
 
   // Update the interrupt bits. An event in the cycle of a write that clears
   // its bit wins, so the bit stays set.
-  assign irq_clear = (write_go && aw_word == IRQ_STATUS_WORD && w_byte0) ? w_low[2:0] : 3'b000;
-  assign irq_set = {start_write & ~size_legal, frame_error_event, done_event};
+  assign irq_clear = (write_go && aw_word == IRQ_STATUS_WORD && w_byte0) ? w_low[3:0] : 4'b0000;
+  assign irq_set = {res_pred_error_event, start_write & ~size_legal, frame_error_event, done_event};
   assign irq_status_next = (irq_status & ~irq_clear) | irq_set;
 
-  assign irq_enable_next = (write_go && aw_word == IRQ_ENABLE_WORD && w_byte0) ? w_low[2:0] : irq_enable;
+  assign irq_enable_next = (write_go && aw_word == IRQ_ENABLE_WORD && w_byte0) ? w_low[3:0] : irq_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,11 +191,12 @@ module ilp_axi_regs #(
   always_comb begin
     read_value = '0;
     case (ar_word)
-      ID_WORD: read_value = {16'h494C, 8'h01, 8'(LANES)};
+      ID_WORD: read_value = {16'h494C, 8'h02, 8'(LANES)};
       SIZE_WORD: read_value = {8'h00, cfg_height, 9'h000, cfg_width};
       STATUS_WORD: read_value = {29'h0, core_reset, core_bist, core_busy};
-      IRQ_STATUS_WORD: read_value = {29'h0, irq_status};
-      IRQ_ENABLE_WORD: read_value = {29'h0, irq_enable};
+      IRQ_STATUS_WORD: read_value = {28'h0, irq_status};
+      IRQ_ENABLE_WORD: read_value = {28'h0, irq_enable};
+      PICTURE_WORD: read_value = {31'h0, cfg_res_pred};
       default: read_value = '0;
     endcase
   end

@@ -10,12 +10,16 @@ module ilp_fifo #(
   input  logic                       in_valid,
   input  logic [WIDTH-1:0]           in_data,
   output logic                       in_ready,
+  input  logic                       in_drop_next,
+  output logic                       in_dropped,
   input  logic                       rd_en,
+  input  logic                       skip,
   output logic [WIDTH-1:0]           rd_data,
   output logic                       rd_valid,
   output logic                       empty,
   output logic                       full,
-  output logic [$clog2(DEPTH+1)-1:0] count
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic [$clog2(DEPTH+1)-1:0] count_next
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -25,6 +29,10 @@ module ilp_fifo #(
   logic                    input_clk;
   logic                    input_valid;
   logic                    input_ready;
+  logic                    input_drop;
+  logic                    input_open;
+  logic                    in_drop;
+  logic                    ready_next;
   logic [WIDTH-1:0]        input_data;
   logic                    push_clk;
   logic                    read_clk;
@@ -36,7 +44,6 @@ module ilp_fifo #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [DEPTH-1:0]        write_select;
   logic [DEPTH-1:0]        write_select_next;
-  logic [COUNT_BITS-1:0]   count_next;
   logic [COUNT_BITS:0]     claimed;
   logic [WIDTH-1:0]        words [DEPTH];
 
@@ -52,19 +59,21 @@ module ilp_fifo #(
     if (!rst_n) begin
       input_valid <= 1'b0;
       input_ready <= 1'b0;
+      input_drop <= 1'b0;
     end else begin
       input_valid <= in_valid;
       input_ready <= in_ready;
+      input_drop <= in_drop;
     end
   end
 
-  // Load the data pins only for a transfer: in_ready opens the outer gate,
-  // and the inner one takes in_valid straight from the pin, as the data
-  // register does, so the port still goes to a register with no logic in
-  // front.
+  // Load the data pins only for a transfer that is kept: the outer gate opens
+  // with in_ready unless the beat is to be dropped, and the inner one takes
+  // in_valid straight from the pin, as the data register does, so the port
+  // still goes to a register with no logic in front.
   ilp_clock_gate u_ready_gate (
     .clk         (clk),
-    .enable      (in_ready),
+    .enable      (input_open),
     .test_enable (scan_en),
     .gated_clk   (ready_clk)
   );
@@ -81,8 +90,9 @@ module ilp_fifo #(
   end
 
   // A beat taken at the last edge sits in the input register
-  assign push = input_valid & input_ready;
-  assign pop = rd_en & ~empty;
+  assign in_dropped = input_valid & input_ready & input_drop;
+  assign push = input_valid & input_ready & ~input_drop;
+  assign pop = (rd_en | skip) & ~empty;
 
   // Update the occupancy
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
@@ -98,12 +108,16 @@ module ilp_fifo #(
   // beat that did not come is free, so the garbage written there is harmless.
   always_comb begin
     write_select_next = '0;
-    write_select_next[write_pointer_next] = in_ready;
+    write_select_next[write_pointer_next] = in_ready & ~in_drop;
   end
+
+  assign ready_next = claimed < (COUNT_BITS + 1)'(DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
+      in_drop <= 1'b0;
+      input_open <= 1'b0;
       write_select <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
@@ -113,7 +127,9 @@ module ilp_fifo #(
       full <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
-      in_ready <= claimed < (COUNT_BITS + 1)'(DEPTH);
+      in_ready <= ready_next;
+      in_drop <= in_drop_next;
+      input_open <= ready_next & ~in_drop_next;
       write_select <= write_select_next;
       write_pointer <= write_pointer_next;
       if (pop) begin
@@ -123,7 +139,7 @@ module ilp_fifo #(
       empty <= count_next == '0;
       occupied <= count_next != '0;
       full <= count_next == COUNT_BITS'(DEPTH);
-      rd_valid <= pop;
+      rd_valid <= rd_en & ~empty;
     end
   end
 
@@ -163,7 +179,7 @@ module ilp_fifo #(
   );
 
   always_ff @(posedge read_clk) begin
-    if (pop) begin
+    if (rd_en && !empty) begin
       rd_data <= words[read_pointer];
     end
   end

@@ -12,10 +12,12 @@ module ilp_lb_write (
   output logic              base_res_ready,
 
   // picture
-  input  logic              busy,
   input  logic              pic_start,
+  input  logic              residual_on,
+  input  logic              discard_on,
   input  logic [6:0]        width,
   input  logic [7:0]        height,
+  output logic              base_done,
 
   // slot flags
   input  logic [1:0]        stage_full,
@@ -23,6 +25,7 @@ module ilp_lb_write (
   output logic              stage_set,
   output logic              stage_set_slot,
   output logic              lb_set,
+  output logic              lb_set_next,
   output logic [5:0]        lb_set_slot,
 
   // stage read
@@ -55,11 +58,19 @@ module ilp_lb_write (
 
   logic         unit_clk;
   logic         block_clk;
+  logic         discard_clk;
 
   logic         fifo_rd_en;
   logic [144:0] fifo_rd_data;
   logic         fifo_rd_valid;
   logic         fifo_empty;
+  logic [2:0]   fifo_count_next;
+  logic         fifo_dropped;
+  logic         fifo_skip;
+  logic         drop_next;
+  logic [18:0]  discard_left;
+  logic [18:0]  discard_left_next;
+  logic         discard_done;
 
   logic [4:0]   pop_block;
   logic [5:0]   pop_column;
@@ -109,20 +120,54 @@ module ilp_lb_write (
     .in_valid (base_res_valid),
     .in_data  ({base_res_t8x8, base_res_data}),
     .in_ready (base_res_ready),
+    .in_drop_next (drop_next),
+    .in_dropped (fifo_dropped),
     .rd_en    (fifo_rd_en),
+    .skip     (fifo_skip),
     .rd_data  (fifo_rd_data),
     .rd_valid (fifo_rd_valid),
     .empty    (fifo_empty),
     .full     (),
-    .count    ()
+    .count    (),
+    .count_next (fifo_count_next)
   );
 
   ilp_clock_gate u_gate (
     .clk         (clk),
-    .enable      (busy),
+    .enable      (residual_on),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
+
+  // Discard the base blocks of a picture without residual prediction
+  // A block is dropped at the port only while more of the picture's blocks
+  // are due than the FIFO and its input register hold, with one more for a
+  // transfer not seen yet, so a block of the next picture is never dropped.
+  // Blocks that reach the FIFO anyway are popped unread.
+  ilp_clock_gate u_discard_gate (
+    .clk         (clk),
+    .enable      (discard_on),
+    .test_enable (scan_en),
+    .gated_clk   (discard_clk)
+  );
+
+  assign fifo_skip = discard_on & ~pic_start & ~fifo_empty & ~discard_done;
+  assign discard_left_next = pic_start ? 19'(width) * 19'(height) * 19'd24 :
+                             discard_left - 19'(fifo_skip) - 19'(fifo_dropped);
+  assign drop_next = discard_on &
+                     (discard_left_next > 19'(fifo_count_next) + 19'(base_res_ready));
+
+  always_ff @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_left <= '0;
+      discard_done <= 1'b1;
+    end else begin
+      discard_left <= discard_left_next;
+      discard_done <= discard_left_next == '0;
+    end
+  end
+
+  assign base_done = ~discard_on | discard_done;
 
   // Sort the blocks of a base macroblock
   // Blocks 0 to 7, 16, 17, 20 and 21 are the upper half and go to the stage.
@@ -250,7 +295,7 @@ module ilp_lb_write (
   // block 0 and the line-buffer slot before block 8, and only when the
   // holding register is free for it.
   assign pop_slot_ok = pop_at_block0 ? ~stage_full[pop_parity] : (~pop_at_block8 | lb_free);
-  assign fifo_rd_en = busy & ~pic_start & ~pop_done & ~fifo_empty & ~fifo_rd_valid & pop_slot_ok &
+  assign fifo_rd_en = residual_on & ~pic_start & ~pop_done & ~fifo_empty & ~fifo_rd_valid & pop_slot_ok &
                       (~block_valid | block_finish);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -337,10 +382,12 @@ module ilp_lb_write (
       end
       stage_set <= stage_write & block_last_upper;
       stage_set_slot <= pop_parity;
-      lb_set <= lb_write & ~first_part & block_last_lower;
+      lb_set <= lb_set_next;
       lb_set_slot <= block_column;
     end
   end
+
+  assign lb_set_next = lb_write & ~first_part & block_last_lower;
 
   // Hold the popped block
   ilp_clock_gate u_block_gate (

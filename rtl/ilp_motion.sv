@@ -112,12 +112,16 @@ module ilp_motion (
     .in_valid (base_mv_valid),
     .in_data  (base_mv_data),
     .in_ready (base_mv_ready),
+    .in_drop_next (1'b0),
+    .in_dropped (),
     .rd_en    (fifo_rd_en),
+    .skip     (1'b0),
     .rd_data  (fifo_rd_data),
     .rd_valid (fifo_rd_valid),
     .empty    (fifo_empty),
     .full     (),
-    .count    ()
+    .count    (),
+    .count_next ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

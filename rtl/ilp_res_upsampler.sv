@@ -18,11 +18,14 @@ module ilp_res_upsampler #(
   // picture and position
   input  logic                  busy,
   input  logic                  pic_start,
+  input  logic                  residual_on,
   input  logic                  mb_ready,
   input  logic                  odd_row,
   input  logic                  odd_column,
   output logic                  mb_passed,
+  output logic                  mb_passed_next,
   output logic                  frame_error,
+  output logic                  res_pred_error,
   output logic                  idle,
 
   // base sources
@@ -51,55 +54,62 @@ module ilp_res_upsampler #(
   localparam int DATA_BITS = LANES * 18;
   localparam int NORTH_BITS = DATA_BITS + 2;
 
-  // Fetch one base row from the block buffer
-  // The selects are one-hot registers of stage 1: the left block (set and
-  // block 0, 2, Cb or Cr), the right block (set and block 1 or 3) and the
-  // line inside the blocks.
-  function automatic logic [7:0][8:0] fetch_row(input logic [1:0][864:0] set_bits, input logic [7:0] left,
-                                                input logic [3:0] right, input logic [3:0] line_select);
-    logic [3:0][35:0] left_rows;
-    logic [3:0][35:0] right_rows;
-    logic [35:0]      left_row;
-    logic [35:0]      right_row;
+  // Fetch one sample of a base row from the block buffer
+  // Each select bit of stage 1 names one line of one block: bits 4k+i the
+  // left block k (set and block 0, 2, Cb or Cr) and bits 32+4k+i the right
+  // block k (set and block 1 or 3), at line i. A decoded bit drives only the
+  // 36 bits of its line, since one select register across the whole block
+  // buffer made the slowest wires of the upsampler. Samples 0 to 3 come from
+  // the left block and 4 to 7 from the right one.
+  function automatic logic [8:0] fetch_sample(input logic [1:0][864:0] set_bits, input logic [47:0] selects,
+                                              input int sample);
+    logic [8:0] value;
+    int         column;
 
-    left_rows = ({144{left[0]}} & set_bits[0][0 +: 144]) |
-                ({144{left[1]}} & set_bits[0][288 +: 144]) |
-                ({144{left[2]}} & set_bits[0][576 +: 144]) |
-                ({144{left[3]}} & set_bits[0][720 +: 144]) |
-                ({144{left[4]}} & set_bits[1][0 +: 144]) |
-                ({144{left[5]}} & set_bits[1][288 +: 144]) |
-                ({144{left[6]}} & set_bits[1][576 +: 144]) |
-                ({144{left[7]}} & set_bits[1][720 +: 144]);
-    right_rows = ({144{right[0]}} & set_bits[0][144 +: 144]) |
-                 ({144{right[1]}} & set_bits[0][432 +: 144]) |
-                 ({144{right[2]}} & set_bits[1][144 +: 144]) |
-                 ({144{right[3]}} & set_bits[1][432 +: 144]);
-    left_row = '0;
-    right_row = '0;
+    column = sample % 4;
+    value = '0;
     for (int i = 0; i < 4; i++) begin
-      left_row |= {36{line_select[i]}} & left_rows[i];
-      right_row |= {36{line_select[i]}} & right_rows[i];
+      if (sample < 4) begin
+        value |= {9{selects[0 + i]}} & set_bits[0][0 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[4 + i]}} & set_bits[0][288 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[8 + i]}} & set_bits[0][576 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[12 + i]}} & set_bits[0][720 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[16 + i]}} & set_bits[1][0 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[20 + i]}} & set_bits[1][288 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[24 + i]}} & set_bits[1][576 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[28 + i]}} & set_bits[1][720 + 36 * i + 9 * column +: 9];
+      end else begin
+        value |= {9{selects[32 + i]}} & set_bits[0][144 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[36 + i]}} & set_bits[0][432 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[40 + i]}} & set_bits[1][144 + 36 * i + 9 * column +: 9];
+        value |= {9{selects[44 + i]}} & set_bits[1][432 + 36 * i + 9 * column +: 9];
+      end
     end
-    return {right_row, left_row};
+    return value;
   endfunction
 
   // Decode the row selects of a beat
-  function automatic logic [15:0] row_select(input logic half, input logic [1:0] plane, input logic [2:0] row);
-    logic [7:0] left;
-    logic [3:0] right;
-    logic [3:0] line_select;
+  function automatic logic [47:0] row_select(input logic half, input logic [1:0] plane, input logic [2:0] row);
+    logic [7:0]  left;
+    logic [3:0]  right;
+    logic [47:0] selects;
 
     left = '0;
     right = '0;
-    line_select = '0;
     unique case (plane)
       2'd1: left[{half, 2'd2}] = 1'b1;
       2'd2: left[{half, 2'd3}] = 1'b1;
       default: left[{half, 1'b0, row[2]}] = 1'b1;
     endcase
     right[{half, row[2]}] = 1'b1;
-    line_select[row[1:0]] = 1'b1;
-    return {left, right, line_select};
+    selects = '0;
+    for (int k = 0; k < 8; k++) begin
+      selects[4 * k + int'(row[1:0])] = left[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      selects[32 + 4 * k + int'(row[1:0])] = right[k];
+    end
+    return selects;
   endfunction
 
   logic                  control_clk;
@@ -113,6 +123,7 @@ module ilp_res_upsampler #(
   logic                  fifo_rd_valid;
   logic                  fifo_empty;
   logic                  rd_res_pred;
+  logic                  rd_uses_base;
   logic                  rd_last;
 
   // capture position
@@ -138,14 +149,20 @@ module ilp_res_upsampler #(
   logic                  last1;
   logic                  last2;
   logic                  last3;
+  logic                  last4;
   logic                  first1;
+  logic                  first1_next;
+  logic                  bypass;
+  logic                  leave1;
+  logic                  leave1_next;
+  logic                  pipe_en;
   logic                  rel;
   logic [2:0]            step1;
   logic                  luma1;
   logic                  edge_narrow1;
   logic                  edge_wide1;
-  logic [15:0]           select_a1;
-  logic [15:0]           select_b1;
+  logic [47:0]           select_a1;
+  logic [47:0]           select_b1;
   logic                  half_next;
   logic [2:0]            capture_row;
   logic [2:0]            capture_near;
@@ -206,15 +223,20 @@ module ilp_res_upsampler #(
     .in_valid (enh_valid),
     .in_data  ({enh_last, enh_res_pred, enh_pred, enh_res}),
     .in_ready (enh_ready),
+    .in_drop_next (1'b0),
+    .in_dropped (),
     .rd_en    (fifo_rd_en),
+    .skip     (1'b0),
     .rd_data  (fifo_rd_data),
     .rd_valid (fifo_rd_valid),
     .empty    (fifo_empty),
     .full     (),
-    .count    ()
+    .count    (),
+    .count_next ()
   );
 
   assign rd_res_pred = fifo_rd_data[DATA_BITS];
+  assign rd_uses_base = rd_res_pred & residual_on;
   assign rd_last = fifo_rd_data[DATA_BITS+1];
 
   ilp_clock_gate u_control_gate (
@@ -245,14 +267,17 @@ module ilp_res_upsampler #(
       step <= '0;
       capture_first <= 1'b1;
       frame_error <= 1'b0;
+      res_pred_error <= 1'b0;
     end else if (pic_start) begin
       plane <= '0;
       line <= '0;
       step <= '0;
       capture_first <= 1'b1;
       frame_error <= 1'b0;
+      res_pred_error <= 1'b0;
     end else begin
       frame_error <= fifo_rd_valid & (rd_last != capture_last);
+      res_pred_error <= fifo_rd_valid & capture_first & rd_res_pred & ~residual_on;
       if (fifo_rd_valid) begin
         capture_first <= capture_last;
         if (!row_end) begin
@@ -274,19 +299,30 @@ module ilp_res_upsampler #(
   // The first beat of a macroblock waits in stage 1 until its six blocks
   // are loaded. Gate enables are registered, so each is set one cycle
   // ahead from the next state of the stages.
-  assign stage_start = fifo_rd_valid & capture_first & rd_res_pred & ~odd_row;
-  assign lb_start = fifo_rd_valid & capture_first & rd_res_pred & odd_row;
+  assign stage_start = fifo_rd_valid & capture_first & rd_uses_base & ~odd_row;
+  assign lb_start = fifo_rd_valid & capture_first & rd_uses_base & odd_row;
   assign load_start = stage_start | lb_start;
 
-  assign v1_next = fifo_rd_valid | (v1 & ~(run & rel));
-  assign v2_next = run ? (v1 & rel) : v2;
+  // Send a beat without residual prediction from stage 1 straight to the
+  // combiner once nothing is ahead of it, so stages 2 to 4 and the filter
+  // stay still. Such a beat waits in stage 1 while older beats drain, which
+  // costs three cycles where a macroblock without residual prediction
+  // follows one with it.
+  assign bypass = v1 & ~p1 & ~v2 & ~v3 & ~v4;
+  assign leave1 = run & rel & (p1 | ~(v2 | v3 | v4));
+
+  assign v1_next = fifo_rd_valid | (v1 & ~leave1);
+  assign v2_next = run ? (v1 & rel & p1) : v2;
   assign v3_next = run ? v2 : v3;
   assign v4_next = run ? v3 : v4;
-  assign p1_next = fifo_rd_valid ? (capture_first ? rd_res_pred : mb_pred) : p1;
+  assign p1_next = fifo_rd_valid ? (capture_first ? rd_uses_base : mb_pred) : p1;
   assign p2_next = run ? p1 : p2;
   assign p3_next = run ? p2 : p3;
-  assign rel_next = fifo_rd_valid ? ~(capture_first & rd_res_pred) : (rel | load_finish);
-  assign s1_free_next = ~v1_next | (run_next & rel_next);
+  assign rel_next = fifo_rd_valid ? ~(capture_first & rd_uses_base) : (rel | load_finish);
+  assign leave1_next = run_next & rel_next & (p1_next | ~(v2_next | v3_next | v4_next));
+  assign s1_free_next = ~v1_next | leave1_next;
+  assign first1_next = fifo_rd_valid ? capture_first : first1;
+  assign mb_passed_next = v1_next & leave1_next & first1_next;
 
   assign filter_en_next = run_next & ((v1_next & p1_next) | (v2_next & p2_next) | (v3_next & p3_next));
 
@@ -332,7 +368,7 @@ module ilp_res_upsampler #(
       last1 <= 1'b0;
       last2 <= 1'b0;
       last3 <= 1'b0;
-      beat_last <= 1'b0;
+      last4 <= 1'b0;
       first1 <= 1'b0;
       rel <= 1'b0;
       step1 <= '0;
@@ -350,6 +386,7 @@ module ilp_res_upsampler #(
       filter_en <= 1'b0;
       upsampler_en <= 1'b0;
       advance_en <= 1'b0;
+      pipe_en <= 1'b0;
     end else begin
       v1 <= v1_next;
       v2 <= v2_next;
@@ -363,7 +400,7 @@ module ilp_res_upsampler #(
         p4 <= p3;
         last2 <= last1;
         last3 <= last2;
-        beat_last <= last3;
+        last4 <= last3;
       end
       if (fifo_rd_valid) begin
         last1 <= capture_last;
@@ -380,7 +417,7 @@ module ilp_res_upsampler #(
         select_b1 <= row_select(half_next, plane, capture_near);
       end
       if (fifo_rd_valid && capture_first) begin
-        mb_pred <= rd_res_pred;
+        mb_pred <= rd_uses_base;
       end
       if (load_start) begin
         load_half <= next_half;
@@ -392,14 +429,16 @@ module ilp_res_upsampler #(
       filter_en <= filter_en_next;
       upsampler_en <= filter_en_next | (|segment_en_next);
       advance_en <= run_next & (v1_next | v2_next | v3_next | v4_next);
+      pipe_en <= run_next & ((v1_next & p1_next) | v2_next | v3_next);
     end
   end
 
-  assign mb_passed = run & v1 & rel & first1;
+  assign mb_passed = v1 & leave1 & first1;
   assign idle = ~pop_open & ~fifo_rd_valid & ~v1 & ~v2 & ~v3 & ~v4;
 
-  assign beat_valid = v4;
-  assign beat_keep = p4;
+  assign beat_valid = v4 | bypass;
+  assign beat_keep = p4 & ~bypass;
+  assign beat_last = bypass ? last1 : last4;
 
   // Hold the north beat data along the pipeline
   ilp_clock_gate u_s1_gate (
@@ -415,7 +454,7 @@ module ilp_res_upsampler #(
 
   ilp_clock_gate u_beat_gate (
     .clk         (control_clk),
-    .enable      (advance_en),
+    .enable      (pipe_en),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -426,8 +465,8 @@ module ilp_res_upsampler #(
     data4 <= data3;
   end
 
-  assign beat_res = data4[LANES*10-1:0];
-  assign beat_pred = data4[DATA_BITS-1:LANES*10];
+  assign beat_res = bypass ? data1[LANES*10-1:0] : data4[LANES*10-1:0];
+  assign beat_pred = bypass ? data1[DATA_BITS-1:LANES*10] : data4[DATA_BITS-1:LANES*10];
 
   // Gather a set from the stage
   // The quadrant (column mod 2) picks luma words 0 to 3 or 4 to 7, Cb word
@@ -469,8 +508,10 @@ module ilp_res_upsampler #(
   // Select the two base rows
   assign wide1 = luma1 & (load_half ? sets[1][864] : sets[0][864]);
   assign row_edge = wide1 ? edge_wide1 : edge_narrow1;
-  assign row_a_next = fetch_row(sets, select_a1[15:8], select_a1[7:4], select_a1[3:0]);
-  assign row_b_next = row_edge ? row_a_next : fetch_row(sets, select_b1[15:8], select_b1[7:4], select_b1[3:0]);
+  for (genvar sample = 0; sample < 8; sample++) begin : g_fetch
+    assign row_a_next[sample] = fetch_sample(sets, select_a1, sample);
+    assign row_b_next[sample] = row_edge ? row_a_next[sample] : fetch_sample(sets, select_b1, sample);
+  end
 
   // Run the horizontal pass
   // Lane l takes base column c = step * LANES/2 + l/2, and its neighbour on

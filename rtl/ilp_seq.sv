@@ -9,6 +9,7 @@ module ilp_seq (
   input  logic        start,
   input  logic [6:0]  cfg_width,
   input  logic [7:0]  cfg_height,
+  input  logic        cfg_res_pred,
 
   // BIST
   input  logic        bist_request,
@@ -17,21 +18,27 @@ module ilp_seq (
   // picture
   output logic        busy,
   output logic        pic_start,
+  output logic        residual_on,
+  output logic        discard_on,
   output logic [6:0]  width,
   output logic [7:0]  height,
   output logic        done_event,
   output logic        frame_error_event,
+  output logic        res_pred_error_event,
 
   // unit status
   input  logic        mv_done,
   input  logic        upsampler_idle,
   input  logic        combiner_idle,
   input  logic        frame_error,
+  input  logic        res_pred_error,
+  input  logic        base_done,
 
   // slot flags
   input  logic        stage_set,
   input  logic        stage_set_slot,
   input  logic        lb_set,
+  input  logic        lb_set_next,
   input  logic [5:0]  lb_set_slot,
   output logic [1:0]  stage_full,
   output logic [63:0] lb_full,
@@ -41,7 +48,8 @@ module ilp_seq (
   output logic        odd_row,
   output logic        stage_slot,
   output logic [6:0]  column,
-  input  logic        mb_passed
+  input  logic        mb_passed,
+  input  logic        mb_passed_next
 );
 
   logic       start_q;
@@ -49,6 +57,9 @@ module ilp_seq (
   logic       finish;
   logic       done_second;
   logic       error_second;
+  logic       res_error_second;
+  logic       flag_clk;
+  logic       flag_en;
   logic       unit_clk;
   logic       size_clk;
   logic [6:0] last_column;
@@ -63,20 +74,26 @@ module ilp_seq (
   // leaves reset starts nothing.
   assign accept = start & ~start_q & ~busy & ~bist_request & ~bist_active;
 
-  assign finish = busy & ~pic_start & north_done & upsampler_idle & combiner_idle & mv_done;
+  assign finish = busy & ~pic_start & north_done & upsampler_idle & combiner_idle & mv_done & base_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b1;
       busy <= 1'b0;
       pic_start <= 1'b0;
+      residual_on <= 1'b0;
+      discard_on <= 1'b0;
     end else begin
       start_q <= start;
       pic_start <= accept;
       if (accept) begin
         busy <= 1'b1;
+        residual_on <= cfg_res_pred;
+        discard_on <= ~cfg_res_pred;
       end else if (finish) begin
         busy <= 1'b0;
+        residual_on <= 1'b0;
+        discard_on <= 1'b0;
       end
     end
   end
@@ -114,6 +131,8 @@ module ilp_seq (
       done_second <= 1'b0;
       frame_error_event <= 1'b0;
       error_second <= 1'b0;
+      res_pred_error_event <= 1'b0;
+      res_error_second <= 1'b0;
     end else begin
       done_event <= finish | (done_event & ~done_second);
       done_second <= done_event & ~done_second;
@@ -122,6 +141,12 @@ module ilp_seq (
         error_second <= ~error_second;
       end else begin
         frame_error_event <= frame_error;
+      end
+      if (res_pred_error_event) begin
+        res_pred_error_event <= ~res_error_second;
+        res_error_second <= ~res_error_second;
+      end else begin
+        res_pred_error_event <= res_pred_error;
       end
     end
   end
@@ -136,7 +161,7 @@ module ilp_seq (
 
   assign odd_row = row[0];
   assign stage_slot = base_parity ^ column[1];
-  assign slot_full = odd_row ? lb_full[column[6:1]] : stage_full[stage_slot];
+  assign slot_full = ~residual_on | (odd_row ? lb_full[column[6:1]] : stage_full[stage_slot]);
 
   // Step the north-stream position
   // A new base row starts after each odd row, and its first base macroblock
@@ -180,20 +205,43 @@ module ilp_seq (
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_full <= '0;
-      lb_full <= '0;
     end else if (pic_start) begin
       stage_full <= '0;
-      lb_full <= '0;
     end else begin
-      if (mb_passed && column[0]) begin
-        if (odd_row) begin
-          lb_full[column[6:1]] <= 1'b0;
-        end else begin
-          stage_full[stage_slot] <= 1'b0;
-        end
+      if (mb_passed && column[0] && !odd_row) begin
+        stage_full[stage_slot] <= 1'b0;
       end
       if (stage_set) begin
         stage_full[stage_set_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Clock the line-buffer flags only in a cycle that can change one. The
+  // enable is set a cycle ahead from the next state of each source.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_en <= 1'b0;
+    end else begin
+      flag_en <= accept | lb_set_next | mb_passed_next;
+    end
+  end
+
+  ilp_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_en),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_full <= '0;
+    end else if (pic_start) begin
+      lb_full <= '0;
+    end else begin
+      if (mb_passed && column[0] && odd_row) begin
+        lb_full[column[6:1]] <= 1'b0;
       end
       if (lb_set) begin
         lb_full[lb_set_slot] <= 1'b1;

@@ -23,7 +23,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {DIE_AREA CORE_AREA MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     dict set settings $name ""
   }
@@ -31,9 +31,11 @@ foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_PLACE_HALO MIN_ROUTING_LA
 
 # Check the settings
 puts "settings: [file tail $::env(FLOW_CONFIG)]"
-judge [expr {[dict get $settings CORE_UTILIZATION] eq "52"}] "CORE_UTILIZATION is 52 ([dict get $settings CORE_UTILIZATION])"
-set ratio [dict get $settings CORE_ASPECT_RATIO]
-judge [expr {[string is double -strict $ratio] && abs(1.0 / $ratio - 1.4) < 0.005}] "CORE_ASPECT_RATIO gives width 1.4 times height ($ratio)"
+judge [expr {[dict get $settings DIE_AREA] eq "0 0 2193.955 1572.855"}] "DIE_AREA is the fixed outline ([dict get $settings DIE_AREA])"
+judge [expr {[dict get $settings CORE_AREA] eq "10.08 11.34 2183.52 1561.14"}] "CORE_AREA is the fixed outline ([dict get $settings CORE_AREA])"
+set core_box [dict get $settings CORE_AREA]
+set ratio [expr {[llength $core_box] == 4 ? ([lindex $core_box 2] - [lindex $core_box 0]) / ([lindex $core_box 3] - [lindex $core_box 1]) : 0}]
+judge [expr {abs($ratio - 1.4) < 0.005}] "core width is 1.4 times its height ([format %.4f $ratio])"
 judge [expr {[dict get $settings MACRO_PLACE_HALO] eq "20 20"}] "MACRO_PLACE_HALO is 20 um ([dict get $settings MACRO_PLACE_HALO])"
 judge [expr {[dict get $settings MIN_ROUTING_LAYER] in {Metal1 Metal2}}] "signals start on Metal1 or Metal2 ([dict get $settings MIN_ROUTING_LAYER])"
 judge [expr {[dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] "signals end on Metal5 ([dict get $settings MAX_ROUTING_LAYER])"
@@ -70,7 +72,12 @@ set dbu [$floorplan getDbUnitsPerMicron]
 set core [$floorplan getCoreArea]
 set start [utilization $floorplan]
 puts "floorplan: [file tail $::env(FLOORPLAN_ODB)], core [format %.1f [expr {[$core dx] / double($dbu)}]] x [format %.1f [expr {[$core dy] / double($dbu)}]] um"
-judge [expr {abs($start - 52.0) <= 1.0}] "utilization at floorplan is 52 % within 1 ([format %.2f $start] %)"
+set die [$floorplan getDieArea]
+judge [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq {0 0 2193955 1572855}}] \
+  "die is the fixed outline of 2,193.955 x 1,572.855 um"
+judge [expr {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq {10080 11340 2183520 1561140}}] \
+  "core is the fixed outline of 2,173.44 x 1,549.80 um"
+judge [expr {$start >= 51.0 && $start <= 55.0}] "utilization at floorplan is [format %.2f $start] %, near the 52 % the outline was sized for"
 judge [expr {abs(double([$core dx]) / [$core dy] - 1.4) < 0.01}] "core width is 1.4 times its height ([format %.3f [expr {double([$core dx]) / [$core dy]}]])"
 
 # Open the placed design

@@ -39,7 +39,7 @@ reason = "asynchronous reset pins; assertion and release are synchronized in ilp
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp",
-         "s_axi_rdata[7]", "s_axi_rdata[9]", "s_axi_rdata[10]", "s_axi_rdata[11]", "s_axi_rdata[12]",
+         "s_axi_rdata[7]", "s_axi_rdata[8]", "s_axi_rdata[10]", "s_axi_rdata[11]", "s_axi_rdata[12]",
          "s_axi_rdata[13]", "s_axi_rdata[14]", "s_axi_rdata[15]", "s_axi_rdata[25]", "s_axi_rdata[26]",
          "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
 reason = "every AXI response is OKAY, and these read data bits belong to no register field in any register, so they read 0 (doc/interface.rst, register interface)"

@@ -1,7 +1,9 @@
 # Core utilization against the floorplan target
 
+# The outline holds 52 % of the frozen netlist; later netlist changes may add a little
 set target_pct 52.0
 set tolerance_pct 1.0
+set growth_pct 3.0
 
 proc fail {reason} {
   puts "FAIL: $reason"
@@ -78,12 +80,17 @@ set floorplan [measure $floorplan_path]
 # Judge the floorplan figure and the outline
 set start [dict get $floorplan pct]
 set growth [expr {[dict get $placed pct] - $start}]
-puts [format "utilization: %.2f %% at the floorplan (target %.0f %% within %.1f), %.2f %% placed (%+.2f points)" \
-  $start $target_pct $tolerance_pct [dict get $placed pct] $growth]
+puts [format "utilization: %.2f %% at the floorplan (outline sized for %.0f %%), %.2f %% placed (%+.2f points)" \
+  $start $target_pct [dict get $placed pct] $growth]
 if {[dict get $placed core] ne [dict get $floorplan core]} {
   fail "the placed core differs from the floorplan's"
 }
-if {abs($start - $target_pct) > $tolerance_pct} {
-  fail [format "utilization at the floorplan is %.2f %%, not %.0f %% within %.1f" $start $target_pct $tolerance_pct]
+if {[dict get $floorplan core] ne {10080 11340 2183520 1561140}} {
+  fail "the core is not the outline fixed at RTL freeze (2,173.44 x 1,549.80 um at 10.08, 11.34)"
+}
+set low [expr {$target_pct - $tolerance_pct}]
+set high [expr {$target_pct + $growth_pct}]
+if {$start < $low || $start > $high} {
+  fail [format "utilization at the floorplan is %.2f %%, outside %.0f to %.0f %%" $start $low $high]
 }
 puts "PASS"

@@ -32,6 +32,8 @@ module tb_ilp_axi_regs;
   logic        core_reset = 1'b0;
   logic        done_event = 1'b0;
   logic        frame_error_event = 1'b0;
+  logic        res_pred_error_event = 1'b0;
+  logic        cfg_res_pred;
 
   int          errors = 0;
   int          cycle = 0;
@@ -74,12 +76,14 @@ module tb_ilp_axi_regs;
     .irq               (irq),
     .cfg_width         (cfg_width),
     .cfg_height        (cfg_height),
+    .cfg_res_pred      (cfg_res_pred),
     .start             (start),
     .core_busy         (core_busy),
     .core_bist         (core_bist),
     .core_reset        (core_reset),
     .done_event        (done_event),
-    .frame_error_event (frame_error_event)
+    .frame_error_event (frame_error_event),
+    .res_pred_error_event (res_pred_error_event)
   );
 
   task automatic fail(input string message);
@@ -240,12 +244,13 @@ module tb_ilp_axi_regs;
     #1;
 
     $display("identification and reset values");
-    expect_read(12'h000, 32'h494C_0104, "ID");
+    expect_read(12'h000, 32'h494C_0204, "ID");
     expect_read(12'h004, 32'h0, "CTRL");
     expect_read(12'h008, 32'h0, "SIZE");
     expect_read(12'h010, 32'h0, "IRQ_STATUS");
     expect_read(12'h014, 32'h0, "IRQ_ENABLE");
-    expect_read(12'h018, 32'h0, "unmapped 0x018");
+    expect_read(12'h018, 32'h1, "PICTURE");
+    expect_read(12'h01C, 32'h0, "unmapped 0x01C");
     expect_read(12'hFFC, 32'h0, "unmapped 0xFFC");
 
     $display("write orders and byte strobes");
@@ -261,12 +266,22 @@ module tb_ilp_axi_regs;
     expect_read(12'h008, 32'h0099_003C, "SIZE, byte 0 only");
     write(12'h008, 32'h0000_0000, 4'b1010, 0, 0);
     expect_read(12'h008, 32'h0099_003C, "SIZE, other lanes");
-    write(12'h018, 32'hFFFF_FFFF, 4'hF, 0, 0);
+    write(12'h01C, 32'hFFFF_FFFF, 4'hF, 0, 0);
     write(12'h000, 32'hFFFF_FFFF, 4'hF, 0, 0);
     write(12'h00C, 32'hFFFF_FFFF, 4'hF, 0, 0);
-    expect_read(12'h000, 32'h494C_0104, "ID after a write");
+    expect_read(12'h000, 32'h494C_0204, "ID after a write");
     expect_read(12'h008, 32'h0099_003C, "SIZE after unmapped writes");
     if (cfg_width !== 7'h3C || cfg_height !== 8'h99) fail("cfg outputs differ from SIZE");
+
+    $display("picture control");
+    write(12'h018, 32'hFFFF_FFFE, 4'hF, 0, 0);
+    expect_read(12'h018, 32'h0, "PICTURE cleared");
+    if (cfg_res_pred !== 1'b0) fail("cfg_res_pred differs from PICTURE");
+    write(12'h018, 32'h0000_0001, 4'b1110, 0, 0);
+    expect_read(12'h018, 32'h0, "PICTURE, other lanes");
+    write(12'h018, 32'h0000_0001, 4'b0001, 0, 0);
+    expect_read(12'h018, 32'h1, "PICTURE set");
+    if (cfg_res_pred !== 1'b1) fail("cfg_res_pred differs from PICTURE");
 
     $display("responses held by bready and rready low");
     ready_wait = 5;

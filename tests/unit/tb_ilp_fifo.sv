@@ -39,12 +39,16 @@ module tb_ilp_fifo_case #(
     .in_valid (in_valid),
     .in_data  (in_data),
     .in_ready (in_ready),
+    .in_drop_next (1'b0),
+    .in_dropped (),
     .rd_en    (rd_en),
+    .skip     (1'b0),
     .rd_data  (rd_data),
     .rd_valid (rd_valid),
     .empty    (empty),
     .full     (full),
-    .count    (count)
+    .count    (count),
+    .count_next ()
   );
 
   function automatic logic [WIDTH-1:0] random_word();
