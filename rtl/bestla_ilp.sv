@@ -187,6 +187,7 @@ module bestla_ilp #(
   ) u_regs (
     .clk               (axi_clk),
     .rst_n             (regs_rst_n),
+    .scan_en           (scan_en),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
     .s_axi_awaddr      (s_axi_awaddr),

@@ -5,6 +5,7 @@ module ilp_axi_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   // The byte offset and the data lanes without register bits are not used
@@ -73,6 +74,10 @@ module ilp_axi_regs #(
   logic [3:0]  irq_clear;
   logic [3:0]  irq_set;
   logic [31:0] read_value;
+  logic        aw_clk;
+  logic        w_clk;
+  logic        ar_clk;
+  logic        read_clk;
 
   // Capture the request pins. A handshake at an edge is known in the cycle
   // after it, from the valid and ready captured at that edge, so each ready
@@ -97,19 +102,40 @@ module ilp_axi_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s_axi_awready) begin
-      aw_word <= s_axi_awaddr[11:2];
-    end
-    if (s_axi_wready) begin
-      w_low <= s_axi_wdata[6:0];
-      w_height <= s_axi_wdata[23:16];
-      w_byte0 <= s_axi_wstrb[0];
-      w_byte2 <= s_axi_wstrb[2];
-    end
-    if (s_axi_arready) begin
-      ar_word <= s_axi_araddr[11:2];
-    end
+  ilp_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (s_axi_awready),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  ilp_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (s_axi_wready),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  ilp_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (s_axi_arready),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_word <= s_axi_awaddr[11:2];
+  end
+
+  always_ff @(posedge w_clk) begin
+    w_low <= s_axi_wdata[6:0];
+    w_height <= s_axi_wdata[23:16];
+    w_byte0 <= s_axi_wstrb[0];
+    w_byte2 <= s_axi_wstrb[2];
+  end
+
+  always_ff @(posedge ar_clk) begin
+    ar_word <= s_axi_araddr[11:2];
   end
 
   // Pair the write address with its data; one write and one read at a time
@@ -201,7 +227,16 @@ module ilp_axi_regs #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the read data only while a read can be performed, which needs the
+  // captured ready
+  ilp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ar_ready),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_rdata <= '0;
     end else if (read_go) begin

@@ -156,6 +156,9 @@ module ilp_res_upsampler #(
   logic                  leave1;
   logic                  leave1_next;
   logic                  pipe_en;
+  logic                  select_open;
+  logic                  select_clk;
+  logic                  mb_pred_next;
   logic                  rel;
   logic [2:0]            step1;
   logic                  luma1;
@@ -371,12 +374,6 @@ module ilp_res_upsampler #(
       last4 <= 1'b0;
       first1 <= 1'b0;
       rel <= 1'b0;
-      step1 <= '0;
-      luma1 <= 1'b0;
-      edge_narrow1 <= 1'b0;
-      edge_wide1 <= 1'b0;
-      select_a1 <= '0;
-      select_b1 <= '0;
       mb_pred <= 1'b0;
       load_half <= 1'b0;
       next_half <= 1'b0;
@@ -387,6 +384,7 @@ module ilp_res_upsampler #(
       upsampler_en <= 1'b0;
       advance_en <= 1'b0;
       pipe_en <= 1'b0;
+      select_open <= 1'b0;
     end else begin
       v1 <= v1_next;
       v2 <= v2_next;
@@ -406,16 +404,6 @@ module ilp_res_upsampler #(
         last1 <= capture_last;
         first1 <= capture_first;
       end
-      // Hold the filter's selects for a beat without residual prediction,
-      // so the row fetch stays still
-      if (fifo_rd_valid && p1_next) begin
-        step1 <= step;
-        luma1 <= plane == 2'd0;
-        edge_narrow1 <= line[0] ? (capture_row[1:0] == 2'd3) : (capture_row[1:0] == 2'd0);
-        edge_wide1 <= line[0] ? (capture_row == 3'd7) : (capture_row == 3'd0);
-        select_a1 <= row_select(half_next, plane, capture_row);
-        select_b1 <= row_select(half_next, plane, capture_near);
-      end
       if (fifo_rd_valid && capture_first) begin
         mb_pred <= rd_uses_base;
       end
@@ -430,10 +418,42 @@ module ilp_res_upsampler #(
       upsampler_en <= filter_en_next | (|segment_en_next);
       advance_en <= run_next & (v1_next | v2_next | v3_next | v4_next);
       pipe_en <= run_next & ((v1_next & p1_next) | v2_next | v3_next);
+      select_open <= fifo_rd_en & residual_on & (~pop_open | mb_pred_next);
     end
   end
 
   assign mb_passed = v1 & leave1 & first1;
+
+  // Clock the row selects only for a beat that may use residual prediction.
+  // The enable is set at the pop, when a first beat's flag is not known yet.
+  assign mb_pred_next = (fifo_rd_valid & capture_first) ? rd_uses_base : mb_pred;
+
+  ilp_clock_gate u_select_gate (
+    .clk         (control_clk),
+    .enable      (select_open),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  // Hold the filter's selects for a beat without residual prediction,
+  // so the row fetch stays still
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step1 <= '0;
+      luma1 <= 1'b0;
+      edge_narrow1 <= 1'b0;
+      edge_wide1 <= 1'b0;
+      select_a1 <= '0;
+      select_b1 <= '0;
+    end else if (fifo_rd_valid && p1_next) begin
+      step1 <= step;
+      luma1 <= plane == 2'd0;
+      edge_narrow1 <= line[0] ? (capture_row[1:0] == 2'd3) : (capture_row[1:0] == 2'd0);
+      edge_wide1 <= line[0] ? (capture_row == 3'd7) : (capture_row == 3'd0);
+      select_a1 <= row_select(half_next, plane, capture_row);
+      select_b1 <= row_select(half_next, plane, capture_near);
+    end
+  end
   assign idle = ~pop_open & ~fifo_rd_valid & ~v1 & ~v2 & ~v3 & ~v4;
 
   assign beat_valid = v4 | bypass;

@@ -60,6 +60,8 @@ module ilp_seq (
   logic       res_error_second;
   logic       flag_clk;
   logic       flag_en;
+  logic       position_clk;
+  logic       position_en;
   logic       unit_clk;
   logic       size_clk;
   logic [6:0] last_column;
@@ -163,24 +165,47 @@ module ilp_seq (
   assign stage_slot = base_parity ^ column[1];
   assign slot_full = ~residual_on | (odd_row ? lb_full[column[6:1]] : stage_full[stage_slot]);
 
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_ready <= 1'b0;
+    end else if (pic_start) begin
+      mb_ready <= 1'b0;
+    end else begin
+      mb_ready <= ~mb_passed & ~north_done & slot_full;
+    end
+  end
+
+  // Clock the position only in a cycle that can move it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_en <= 1'b0;
+    end else begin
+      position_en <= accept | mb_passed_next;
+    end
+  end
+
+  ilp_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_en),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
   // Step the north-stream position
   // A new base row starts after each odd row, and its first base macroblock
   // takes the stage slot after the previous row's last one.
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       column <= '0;
       row <= '0;
       base_parity <= 1'b0;
       north_done <= 1'b0;
-      mb_ready <= 1'b0;
     end else if (pic_start) begin
       column <= '0;
       row <= '0;
       base_parity <= 1'b0;
       north_done <= 1'b0;
-      mb_ready <= 1'b0;
     end else begin
-      mb_ready <= ~mb_passed & ~north_done & slot_full;
       if (mb_passed) begin
         if (column == last_column) begin
           column <= '0;

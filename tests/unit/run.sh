@@ -16,7 +16,7 @@ declare -A SOURCES=(
   [tb_ilp_fifo]="rtl/ilp_clock_gate.sv rtl/ilp_fifo.sv"
   [tb_ilp_stage]="rtl/ilp_clock_gate.sv rtl/ilp_stage.sv"
   [tb_ilp_sram]="rtl/ilp_clock_gate.sv rtl/ilp_reset_sync.sv rtl/ilp_sram_512x64.sv rtl/ilp_bist.sv"
-  [tb_ilp_axi_regs]="rtl/ilp_reset_sync.sv rtl/ilp_axi_regs.sv"
+  [tb_ilp_axi_regs]="rtl/ilp_clock_gate.sv rtl/ilp_reset_sync.sv rtl/ilp_axi_regs.sv"
 )
 
 benches=("$@")

@@ -56,6 +56,7 @@ module tb_ilp_axi_regs;
   ilp_axi_regs #(.LANES(4)) u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .s_axi_awvalid     (awvalid),
     .s_axi_awready     (awready),
     .s_axi_awaddr      (awaddr),
