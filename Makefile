@@ -119,13 +119,12 @@ units:
 # What CI runs on every landing
 ci: function formal units place check-floorplan early
 
-# Hand-off views from the final database, one session a corner
+# Hand-off views from the final database, then the integrator's use of them
 VIEWS := build/views
 views: final
-	@mkdir -p $(VIEWS)
-	for corner in typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C; do \
-		ODB=$(FINAL_RESULTS)/6_final.odb CORNER=$$corner OUT=$(VIEWS) SDC=$(SDC) \
-			openroad -exit -no_init -threads 4 scripts/views.tcl || exit 1; \
-	done
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/bestla_ilp.gds
-	cp $(SDC) $(VIEWS)/bestla_ilp.sdc
+	scripts/views.sh $(FINAL_RESULTS) $(SDC) $(VIEWS)
+	$(MAKE) --no-print-directory views-check
+
+.PHONY: views-check
+views-check:
+	scripts/views_check.sh $(VIEWS) $(FINAL_RESULTS)/6_final.odb
