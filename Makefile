@@ -125,6 +125,11 @@ views: final
 	scripts/views.sh $(FINAL_RESULTS) $(SDC) $(VIEWS)
 	$(MAKE) --no-print-directory views-check
 
-.PHONY: views-check
+.PHONY: views-check power
 views-check:
 	scripts/views_check.sh $(VIEWS) $(FINAL_RESULTS)/6_final.odb
+
+# Power table of the testbench's runs on the final netlist; a run that the testbench lacks stops it
+POWER_RUNS ?= workload idle partial partial_on
+power: final
+	scripts/power_table.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef $(POWER_RUNS)

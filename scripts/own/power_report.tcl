@@ -44,3 +44,7 @@ if {[llength $power] != 24} {
 }
 puts [format "power_report: total %.6e W, macro %.6e W, pad %.6e W" \
   [lindex $power 3] [lindex $power 19] [lindex $power 23]]
+foreach group {total sequential combinational clock macro pad} {first} {0 4 8 12 16 20} {
+  puts [format "power_report: group %s internal %.6e switching %.6e leakage %.6e total %.6e" $group \
+    {*}[lrange $power $first [expr {$first + 3}]]]
+}
