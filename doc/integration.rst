@@ -1,44 +1,204 @@
 Integration notes
 =================
 
-This note is for the chip team that places ``bestla_ilp`` in the decoder. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``.
+``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 009 layout (``runs/009-eco-placement-estimates.rst``), which is not signed off, and they will change with the final layout.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/views/``. Nothing of it is committed.
+``make views`` writes every view from the final database into ``build/views/`` and then runs ``make views-check``, which uses them as you would. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Contents
    * - layout
      - ``bestla_ilp.gds``
+     - the flow's final GDS, with the SRAM layouts merged in
    * - abstract
      - ``bestla_ilp.lef``
+     - outline, signal pins, VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1
    * - timing, one file a corner
      - ``bestla_ilp_slow_1p08V_125C.lib``, ``bestla_ilp_typ_1p20V_25C.lib``, ``bestla_ilp_fast_1p32V_m40C.lib``
+     - the functional mode, with the extracted parasitics of the same corner
    * - netlist
      - ``bestla_ilp.v``
-   * - parasitics, extracted with the flow's rules
-     - ``bestla_ilp.spef``
-   * - constraints
-     - ``bestla_ilp.sdc`` (both modes, selected by ``SIGNOFF_MODE``)
+     - every logic cell and SRAM, without fill, decap and antenna cells, for simulation and timing
+   * - netlist with supplies
+     - ``bestla_ilp_supplies.v``
+     - every cell with its VDD and VSS pins, for LVS and power-aware simulation
+   * - parasitics, one file a corner
+     - ``bestla_ilp_slow_1p08V_125C.spef``, ``bestla_ilp_typ_1p20V_25C.spef``, ``bestla_ilp_fast_1p32V_m40C.spef``
+     - the flow's extraction, with capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off does
+   * - constraints, one file a mode
+     - ``bestla_ilp_func.sdc``, ``bestla_ilp_scan_shift.sdc``
+     - clocks, port budgets, case settings, drive and load, as the block's users read them
 
-Each timing view is written in an OpenROAD session with only its own corner loaded, because with several corners loaded the fast view takes the slow corner's clock-to-output times and hides hold misses at the top.
+Each timing view is written in an OpenROAD session with only its own corner loaded, because with several corners loaded the fast view takes the slow corner's delays and hides hold misses at the top. The SRAM's fast view is characterized at -55 C and stands in for -40 C. The timing views cover the functional mode only, so time scan shift at the top with the netlist, the parasitics and ``bestla_ilp_scan_shift.sdc``.
+
+``make views-check`` reads the LEF, one Liberty view and the functional SDC into OpenROAD under a small top that instantiates the block, and times every port against its budget at the slow and the fast corner. It compares the LEF's size and every pin with the layout, holds the supply pins to TopMetal1 and allows nothing on TopMetal2. It also checks that the GDS holds the SRAM layouts and no TopMetal2 shape. It then removes a pin from the LEF, and widens it in a second copy, and expects the check to fail both times.
+
+Pins
+----
+
+The signal pins are 0.2 um wide and 0.72 um deep on the die edge. Positions are along the edge, from the south-west corner, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position
+   * - west
+     - Metal3
+     - ``base_mv_*``
+     - 217 to 392
+   * - west
+     - Metal3 and Metal5 (24 bits of ``base_res_data``)
+     - ``base_res_*``
+     - 1,181 to 1,285
+   * - north
+     - Metal2
+     - ``enh_*``
+     - 1,194 to 1,397
+   * - east
+     - Metal3
+     - ``mv_*``
+     - 387 to 833
+   * - east
+     - Metal3
+     - ``rec_*``
+     - 559 to 599
+   * - south
+     - Metal2
+     - ``s_axi_*``, ``irq``
+     - 797 to 1,072
+   * - south
+     - Metal2
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_*``, ``test_mode``
+     - 1,073 to 1,122
+   * - south
+     - Metal2
+     - ``bist_*``
+     - 1,123 to 1,397
+
+The SRAMs sit in the four corners and at the middle of the west edge, so the pins are grouped in the gaps between them.
+
+Supply and keep-out
+-------------------
+
+VDD and VSS are TopMetal1 straps that run the full height of the block, 2.2 um wide, 29 of each, alternating every 37.8 um. The first VSS strap starts at x = 22.58 um and the first VDD strap at x = 60.38 um. Each strap is a pin shape in the LEF, and TopMetal1 between the straps is an obstruction. Run your TopMetal2 straps across the block and join them to the straps by TopVia2 vias. TopMetal1 is the top supply layer of the block, and it contains no signal.
+
+TopMetal2 is free over the whole block. The block has no shape there, and the LEF has no pin or obstruction on it.
+
+The block's share of the static drop is 3 % of the supply on each rail, counted from ideal supplies at its TopMetal1 pins, and the drop of the chip's grid down to the pins comes on top of it. On run 009 at full load the drop was 1.21 mV (0.10 %) on VDD and 1.30 mV (0.11 %) on VSS (sign-off ``ir``). At the typical corner the block takes 20.0 mW at full load, about 17 mA from VDD, and 3.0 mW at idle (run 009, ``make power``).
 
 Clocks and resets
 -----------------
 
-Drive ``clk`` and ``axi_clk`` from one source with rising edges aligned, ``axi_clk`` at half the rate. The block's insertion delay is specified at most 2.7 ns on both clocks with skew within 0.6 ns, so that the chip's tree can balance it against the base decoder and motion compensation blocks. The latest layout (run 009) has 2.254 to 2.701 ns on ``core_clk`` and 2.416 to 2.424 ns on ``axi_clk`` at the slow corner, so ``core_clk`` is 1 ps over until the tree is balanced again. Both resets are asynchronous inputs with a minimum low time of four cycles of their own clock. Each is synchronized inside the block, so they need no timing at the top beyond a bound on their wire.
+Drive ``clk`` (SDC ``core_clk``, 8.333 ns) and ``axi_clk`` (16.666 ns) from one source with rising edges aligned. Both enter in the middle of the south edge. Your clock tree must deliver each clock to the block's pin one insertion delay before your own registers see it, so that the registers on both sides of a port are clocked together. The insertion delay is specified at most 2.7 ns at the slow corner on both clocks, with skew within 0.6 ns.
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at the slow corner, late (run 009)
+     - Skew (run 009)
+     - In the slow timing view (min to max clock tree path)
+   * - ``core_clk``
+     - 2.254 to 2.701 ns
+     - 0.447 ns
+     - 2.119 to 2.664 ns
+   * - ``axi_clk``
+     - 2.416 to 2.424 ns
+     - 0.008 ns
+     - 2.276 to 2.319 ns
+
+The run 009 figures are the late arrivals at every flop and SRAM clock pin, with the 5 % late derate on clock cells and wires, from ``scripts/own/clock_tree.tcl``. ``core_clk`` is 1 ps over its limit on that layout. The timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, at their own corner, so a clock tree tool that reads them can balance the block against your registers.
+
+Both resets are active low and asynchronous, and each is synchronized inside the block in its own domain. Hold each low for at least four cycles of its own clock (33.3 ns for ``rst_n``, 66.7 ns for ``axi_rst_n``). The two may overlap in any way. Their wires at the top need no timing beyond the bound of 8.333 ns that the SDC sets from each reset pin.
+
+Port budgets
+------------
+
+Every input goes straight to a register and every output comes straight from one, except ``rec_ready``, ``s_axi_bready`` and ``s_axi_rready``, which control their output registers directly. The budget is the part of the cycle that your logic and wires outside the block may take. It counts from the clock edge at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, inputs and outputs (ns)
+   * - ``base_*``
+     - ``core_clk``
+     - 3.3
+   * - ``enh_*``
+     - ``core_clk``
+     - 3.7
+   * - ``rec_*``, ``mv_*``
+     - ``core_clk``
+     - 4.2
+   * - ``s_axi_*``, ``irq``
+     - ``axi_clk``
+     - 8.3
+   * - ``bist_*``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 4.2
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``
+     - 4.2
+
+The minimum delay is 0 on every port. In scan shift every port has 10 ns at 40 ns. The SDC drives each input from an ``sg13g2_buf_4`` and loads each output with 20 fF. Both clocks have 0.25 ns of setup and 0.05 ns of hold uncertainty, and ``scan_en`` and ``test_mode`` are held at 0 in the functional mode.
+
+The clocks in ``bestla_ilp_func.sdc`` are ideal. With ideal clocks the timer takes the block's clock tree path off the timing view's arcs, so the budgets are met as stated. With propagated clocks, the timing view's arcs count from the block's clock pin, and your tree must then meet the insertion delay above. On run 009 the views meet every budget with at least 1.67 ns of setup slack and 0.41 ns of hold slack at the slow corner, and 0.14 ns of hold slack at the fast corner (``runs/handoff-views.rst``).
+
+Driver sequence
+---------------
+
+A picture is run by the driver over the AXI4-Lite port, and the sources stream its data on the base and north ports:
+
+1. Write SIZE with the base picture's WIDTH and HEIGHT in macroblocks.
+2. Program the picture's residual prediction control (``doc/interface.rst``, Register interface).
+3. Enable the DONE interrupt in IRQ_ENABLE, and FRAME_ERROR and SIZE_ERROR if you want them.
+4. Write START to CTRL. STATUS.BUSY reads 1 from one ``axi_clk`` cycle after the write.
+5. Wait for DONE, by ``irq`` or by reading IRQ_STATUS, then clear it by writing 1 to it.
+
+A START with an illegal size sets SIZE_ERROR and starts nothing. A START while the core is busy, in reset or in BIST mode is dropped. The size is copied at START, so a later SIZE write affects only the next picture.
+
+SRAM BIST
+---------
+
+The chip's BIST controller tests the five SRAMs through the ``bist_*`` pins, on ``clk``. Every pin is registered at the boundary, and ``bist_men[4:0]`` selects the macros (0 to 3 the residual line buffers LB0 to LB3, 4 the motion line buffer LBM). A session runs as follows:
+
+1. Raise ``bist_en``. The block enters BIST mode at once if no picture runs, and otherwise when the running picture ends. No picture can start while ``bist_en`` is high.
+2. Wait at least four cycles of ``clk`` after ``bist_en`` rises, or after STATUS.BIST reads 1 if a picture was running.
+3. Present each access for one cycle, with ``bist_men`` and ``bist_addr`` and either ``bist_wen``, ``bist_din`` and ``bist_bm`` for a write or ``bist_ren`` for a read. The data of a read presented in cycle ``t`` appear on ``bist_dout`` in cycle ``t`` + 4, from the lowest-numbered macro whose ``bist_men`` bit was set.
+4. Wait at least four cycles after the last access, then lower ``bist_en``.
+
+The macros take no access in the cycles around a change of their BIST enable, which is why the waits in steps 2 and 4 are needed.
+
+Scan
 ----
 
-Scan is full, with eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: chains 0 to 6 hold core-domain registers and chain 7 the register-file domain. In scan shift both clock ports carry the 25 MHz test clock, with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds every SRAM disabled and hands both resets to their pins. Hold both resets low while ``test_mode`` falls. The SRAMs are tested through the BIST port by the chip's BIST controller, as ``doc/interface.rst`` (SRAM BIST) describes.
+Scan is full, with eight chains. In scan shift both clock ports carry the 25 MHz test clock (40 ns) with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds every SRAM disabled and hands both resets to their pins.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-VDD and VSS are TopMetal1 straps over the whole block. TopMetal2 is free for the chip's grid, which joins the block's straps by vias. The static drop inside the block is held to its share of the chip's budget, because the drops of the levels add.
+   * - Chain
+     - Domain
+     - Length (run 009)
+   * - 0 to 5
+     - ``core_clk``
+     - 1,641 each
+   * - 6
+     - ``core_clk``
+     - 1,642
+   * - 7
+     - ``axi_clk``
+     - 91
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. To leave scan test, hold both resets low while ``test_mode`` falls, because scan leaves arbitrary values in every register, the SRAMs' BIST enables included.
