@@ -38,7 +38,7 @@ Hand-off views
 
 Each timing view is written in an OpenROAD session with only its own corner loaded, because with several corners loaded the fast view takes the slow corner's delays and hides hold misses at the top. The SRAM's fast view is characterized at -55 C and stands in for -40 C. The timing views cover the functional mode only, so time scan shift at the top with the netlist, the parasitics and ``bestla_ilp_scan_shift.sdc``.
 
-``make views-check`` reads the LEF, one Liberty view and the functional SDC into OpenROAD under a small top that instantiates the block, and times every port against its budget at the slow and the fast corner. It compares the LEF's size and every pin with the layout, holds the supply pins to TopMetal1 and allows nothing on TopMetal2. It also checks that the GDS holds the SRAM layouts and no TopMetal2 shape. It then removes a pin from the LEF, and widens it in a second copy, and expects the check to fail both times.
+``make views-check`` reads the LEF, one Liberty view and the functional SDC into OpenROAD under a small top that instantiates the block, and times every port against its budget at the slow and the fast corner. It compares the LEF's size and every pin with the layout, holds the supply pins to TopMetal1 and allows nothing on TopMetal2. It also checks that the GDS holds the SRAM layouts and no TopMetal2 shape. It then breaks three copies of the LEF, with a pin removed, the width changed and a TopMetal2 obstruction added, and expects the check to fail on each.
 
 Pins
 ----

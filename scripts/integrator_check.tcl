@@ -285,9 +285,21 @@ foreach shape $lef_keepout {
     lappend foreign $shape
   }
 }
+set hidden {}
+foreach shape $layout_keepout {
+  if {$shape ni $lef_keepout} {
+    lappend hidden $shape
+  }
+}
 puts "integrator_check: $keepout_layer holds [llength $lef_keepout] LEF shapes, [llength $layout_keepout] layout wires and pins, $macro_keepout macro obstructions"
-if {[llength $foreign] || $macro_keepout} {
-  lappend failures "[expr {[llength $foreign] + $macro_keepout}] shapes on $keepout_layer are not the block's own wires or pins"
+if {[llength $foreign]} {
+  lappend failures "[llength $foreign] LEF shapes on $keepout_layer are not the block's own wires or pins"
+}
+if {[llength $hidden]} {
+  lappend failures "[llength $hidden] of the block's wires and pins on $keepout_layer are missing from the LEF"
+}
+if {$macro_keepout} {
+  lappend failures "the block's macros have $macro_keepout obstructions on $keepout_layer, which the chip keeps"
 }
 
 # Stop before timing while the abstract differs from the layout

@@ -41,7 +41,7 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
   [ $status -eq 0 ] && grep -qx PASS "$out/$corner.log" || fail "the integrator check failed at $corner (see $out/$corner.log)"
 done
 
-# Break the LEF and expect the check to fail: one signal pin removed, then the width one micron too large
+# Break the LEF in three ways and expect the check to fail on each
 awk -v removed_file="$out/pin_removed.txt" '
   $1 == "PIN" { pin = $2; block = $0; next }
   pin != "" {
@@ -59,7 +59,10 @@ removed=$(cat "$out/pin_removed.txt")
 [ -n "$removed" ] || fail "could not remove a pin from $views/$design.lef"
 awk '$1 == "SIZE" && $3 == "BY" { printf "  SIZE %.3f BY %s ;\n", $2 + 1, $4; next } { print }' "$views/$design.lef" > "$out/wide.lef"
 cmp -s "$views/$design.lef" "$out/wide.lef" && fail "could not change the size in $views/$design.lef"
-for entry in "pin_removed:pin $removed removed" "wide:its width one micron too large"; do
+awk '{ print } $1 == "OBS" { print "    LAYER TopMetal2 ;"; print "     RECT  0 0 1 1 ;" }' "$views/$design.lef" > "$out/topmetal2.lef"
+grep -q "LAYER TopMetal2" "$out/topmetal2.lef" || fail "could not add a TopMetal2 obstruction to $views/$design.lef"
+for entry in "pin_removed:pin $removed removed" "wide:its width one micron too large" \
+    "topmetal2:a TopMetal2 obstruction of 1 x 1 um"; do
   label=${entry%%:*}
   echo "views_check: integrator check on a LEF with ${entry#*:}, which must fail"
   run_check "$label" slow_1p08V_125C "$out/$label.lef"
