@@ -138,7 +138,7 @@ Power
      - 0.100
      - 16.617
 
-The clock network takes 48 % of full load and 71 % of idle, and it falls only from 9.57 to 8.11 mW at partial load, which is why the partial-load ratio stays at 82 %.
+The clock network takes 48 % of full load and 71 % of idle. From full to partial load it falls only from 9.57 to 8.11 mW and the registers from 8.09 to 6.99 mW, so partial load stays at 82 % of full load.
 
 Not checked
 -----------
