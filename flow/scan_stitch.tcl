@@ -202,12 +202,39 @@ dict for {domain insts} $domains {
   set ordered [snake $insts $dbu]
   set total [llength $ordered]
   set count [llength $chains]
+  set groups {}
   foreach chain $chains {
     set index [lsearch $chains $chain]
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
-    set members [lrange $ordered $first $last]
+    lappend groups [lrange $ordered $first $last]
+  }
 
+  # Lend a chain without a reset register the nearest one of its neighbour, since a band of the
+  # block buffer, whose registers have no reset, can fill a whole chain
+  for {set index 0} {$index < $count} {incr index} {
+    set members [lindex $groups $index]
+    if {[llength [lmap inst $members {expr {[has_reset $inst] ? $inst : [continue]}}]]} {
+      continue
+    }
+    foreach {neighbour end} [list [expr {$index + 1}] 0 [expr {$index - 1}] end] {
+      if {$neighbour < 0 || $neighbour >= $count} {
+        continue
+      }
+      set others [lindex $groups $neighbour]
+      set found [lmap inst $others {expr {[has_reset $inst] ? $inst : [continue]}}]
+      if {[llength $found] > 1} {
+        set lent [lindex $found $end]
+        set position [lsearch -exact $others $lent]
+        lset groups $neighbour [lreplace $others $position $position]
+        lset groups $index [linsert $members end $lent]
+        puts "scan_stitch: chain [lindex $chains $index] takes [$lent getName] from chain [lindex $chains $neighbour] to end on a reset register"
+        break
+      }
+    }
+  }
+
+  foreach chain $chains members $groups {
     # End the chain on the last register that its reset clears, so scan_out is known after reset
     # and no synchronizer's first stage (which has no reset) sits at the end
     set tail [lsearch -exact $members [lindex [lmap inst $members {expr {[has_reset $inst] ? $inst : [continue]}}] end]]
