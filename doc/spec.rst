@@ -113,7 +113,7 @@ Residual path
 
 For each enhancement macroblock in raster order, ``ilp_seq`` waits until its slot is full: the stage slot in an even row, the line-buffer slot ``bx`` in an odd row. It then lets ``ilp_res_upsampler`` take the first north beat. If ``enh_res_pred`` is 1 on that beat, the upsampler loads the six blocks, from the stage in one cycle or through ``ilp_lb_read`` in four reads, into the free half of its block buffer. If it is 0, nothing is read and the upsampler's clock gate stays shut. Either way the slot is released when the macroblock's second enhancement macroblock (2 ``bx`` + 1) has passed the load step, whether or not it read the slot (review finding R4). The writer waits for an empty slot before it writes the first block that belongs to it, and sets the slot full when the slot's last write has landed (review finding R3).
 
-A picture started with PICTURE.RES_PRED at 0 (``doc/interface.rst``, Residual prediction control) uses no base residual. At its start ``ilp_lb_write`` loads a 19-bit count of the picture's blocks still due with 24 x ``WIDTH`` x ``HEIGHT`` (at most 391,680), and takes one off for each block that it pops from the base residual FIFO unread and for each block that the FIFO drops. A block is marked for dropping before it arrives: the FIFO then takes it at the handshake but neither loads its input register nor stores it. The mark for the transfer of cycle ``t`` + 1 is set in cycle ``t`` only while the count after this cycle exceeds the FIFO's entries after this cycle plus the current ``base_res_ready``, which stands for a transfer not yet seen, so a block of the next picture is never dropped. The last block or two of a picture can therefore be stored and popped unread. The count covers blocks popped or dropped, not transfers, and ``ilp_seq`` ends the picture only when it reaches 0.
+A picture started with PICTURE.RES_PRED at 0 (``doc/interface.rst``, Residual prediction control) uses no base residual. At its start ``ilp_lb_write`` loads a 19-bit count of the picture's blocks still due with 24 x ``WIDTH`` x ``HEIGHT`` (at most 391,680), and takes one off for each block that it pops from the base residual FIFO unread and for each block that the FIFO drops. A block is marked for dropping before it arrives: the FIFO then takes it at the handshake but neither loads its input register nor stores it. The mark for the transfer of cycle ``t`` + 1 is set in cycle ``t`` only while the count after this cycle exceeds the FIFO's entries after this cycle plus the current ``base_res_ready``, which stands for a transfer not yet seen, so a block of the next picture is never dropped. No block is marked in the first cycle of the picture. The last block or two of a picture can therefore be stored and popped unread. The count covers blocks popped or dropped, not transfers, and ``ilp_seq`` ends the picture only when it reaches 0.
 
 For the whole picture the gates of the residual stage, the writer's block register and write path, ``ilp_lb_read``, LB0 to LB3 and the upsampler's block buffer and filter stay shut, and every macroblock starts without a slot and is combined with ``up'`` at 0. Only the count, the mark, the FIFO's capture registers and its words for a stored block keep running. A first beat with ``enh_res_pred`` at 1 raises a RES_PRED_ERROR event instead.
 

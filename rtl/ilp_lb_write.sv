@@ -68,6 +68,7 @@ module ilp_lb_write (
   logic         fifo_dropped;
   logic         fifo_skip;
   logic         drop_next;
+  logic [3:0]   drop_sum;
   logic [18:0]  discard_left;
   logic [18:0]  discard_left_next;
   logic         discard_done;
@@ -154,8 +155,12 @@ module ilp_lb_write (
   assign fifo_skip = discard_on & ~pic_start & ~fifo_empty & ~discard_done;
   assign discard_left_next = pic_start ? 19'(width) * 19'(height) * 19'd24 :
                              discard_left - 19'(fifo_skip) - 19'(fifo_dropped);
-  assign drop_next = discard_on &
-                     (discard_left_next > 19'(fifo_count_next) + 19'(base_res_ready));
+  // Compare against the count before this cycle's removals, which moves the
+  // subtraction and the load at the start off the mark's path. No block is
+  // marked in the first cycle of a picture, so its block goes through the FIFO.
+  assign drop_sum = 4'(fifo_count_next) + 4'(base_res_ready) + 4'(fifo_skip) + 4'(fifo_dropped);
+  assign drop_next = discard_on & ~pic_start &
+                     ((|discard_left[18:4]) | (discard_left[3:0] > drop_sum));
 
   always_ff @(posedge discard_clk or negedge rst_n) begin
     if (!rst_n) begin
