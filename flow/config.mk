@@ -60,9 +60,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 
 # Clock tree
 # The trunk and the gates' places come from cts.tcl, which adds -clk_nets to these flags. The Liberty fanout limit of 8 binds the leaves too.
+# No dummy loads, since cts_balance.tcl pads whole branches into a window and sizes every buffer by its load.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                  -distance_between_buffers 450 -buf_list sg13g2_buf_16 -root_buf sg13g2_buf_16 -repair_clock_nets
+                  -distance_between_buffers 450 -buf_list sg13g2_buf_16 -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Repair after the tree with margins for the shift to routed parasitics, since repair at global route

@@ -103,19 +103,6 @@ dict for {tap pins} $tap_gates {
   puts "clock trunk: [llength $pins] gates at the tap at ($tap_x, $tap_y)"
 }
 
-# Drive each first-level gate's branch from a buffer beside it, since the gate cell is too weak
-# for the long wire to its subtree. A buffer of the tree builder's own list on that net would make it skip the net.
-set gate_nets {}
-foreach pin $gate_pins {
-  set gate [get_cells -of_objects $pin]
-  set output [get_pins -of_objects $gate -filter "direction == output"]
-  lassign [[odb_instance $gate] getLocation] x y
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $output] \
-    -location [list [expr {$x / $::dbu + 3}] [expr {$y / $::dbu}]] -buffer_name clk_gate_driver -net_name clknet_gate_driver]
-  lappend held [odb_instance $buffer]
-  lappend gate_nets [get_name [get_nets -of_objects $output]]
-}
-
 # Feed the gates of each tap from branch buffers of eight loads each
 set branch 0
 dict for {tap pins} $tap_gates {
@@ -130,7 +117,67 @@ dict for {tap pins} $tap_gates {
 # Give the ungated registers a branch of their own at the centre
 set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [lindex $taps end 0] -load_pins $register_pins \
   -location [list [expr {$centre_x + 30}] $centre_y] -buffer_name clk_registers -net_name clknet_registers]
-set clock_nets [list [output_net $buffer]]
+set register_net [output_net $buffer]
+
+# Put every lower gate at the centroid of its sinks before the tree builder runs. The builder moves
+# the gates there itself, but only after it has built the tree above them to their placed positions.
+set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+foreach gate $gates {
+  set instance [odb_instance $gate]
+  if {$instance ni $held} {
+    lassign [leaf_centroid $instance] x y
+    $instance setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+  }
+}
+
+# Drive each gate's lower gates from a buffer beside it, and its registers and SRAM pins from another
+# where the gate is first-level or has both kinds of load, since the gate cell is too weak for such
+# branches. The tree builder gets only nets of registers and SRAM pins, because it takes gates for
+# macro sinks and clusters them through buffers hundreds of microns away. A buffer of the builder's
+# own list on a net would make it skip the net.
+set clock_nets [list $register_net]
+set feeders 0
+foreach gate $gates {
+  set instance [odb_instance $gate]
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set net [get_nets -of_objects $output]
+  set lower {}
+  set sinks {}
+  set macros 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+      lappend lower $pin
+    } else {
+      lappend sinks $pin
+      incr macros [[[odb_instance $cell] getMaster] isBlock]
+    }
+  }
+  set first_level [expr {$instance in $held}]
+  lassign [$instance getLocation] x y
+  set x [expr {$x / $::dbu}]
+  set y [expr {$y / $::dbu}]
+  if {[llength $lower]} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $lower \
+      -location [list [expr {$x + 3}] [expr {$y + 4}]] -buffer_name clk_subgates -net_name clknet_subgates]
+    lappend held [odb_instance $buffer]
+    incr feeders
+  }
+  if {[llength $sinks] && ($first_level || [llength $lower])} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sinks \
+      -location [list [expr {$x + 3}] $y] -buffer_name clk_gate_driver -net_name clknet_gate_driver]
+    lappend held [odb_instance $buffer]
+    set net [get_nets [output_net $buffer]]
+  }
+
+  # Leave a net of one leaf cluster or less to its driver, unless it reaches an SRAM, whose clock
+  # pins need a buffer beside them
+  if {[llength $sinks] > 8 || $macros} {
+    lappend clock_nets [string map {[ \\[ ] \\]} [get_name $net]]
+  }
+}
+lappend clock_nets axi_clk
+puts "clock trunk: [llength $gates] gates, $feeders lower-gate feeders"
 
 # Legalize the new structure, then hold the gates and their drivers where they are while the tree is built
 detailed_placement
@@ -138,17 +185,5 @@ foreach instance $held {
   $instance setPlacementStatus FIRM
 }
 
-# Build trees only below the trunk: every gate output, the register branch and axi_clk
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set name [[[$instance findITerm GCLK] getNet] getName]
-    if {$name ni $gate_nets} {
-      lappend clock_nets $name
-    }
-  } elseif {[string match clk_gate_driver* [$instance getName]]} {
-    lappend clock_nets [[[$instance findITerm X] getNet] getName]
-  }
-}
-lappend clock_nets axi_clk
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
 puts "clock trunk: [llength $clock_nets] nets left to the tree builder"
