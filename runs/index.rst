@@ -106,3 +106,13 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - not judged
      - 1,076,621 (placed)
      - ``009-eco-placement-estimates.rst``
+   * - 010
+     - 10f2545
+     - residual prediction control and decoded selects, detailed route without ECO
+     - +0.025 (routed, extracted)
+     - 0
+     - -0.180 (routed, extracted)
+     - 0
+     - 0 routing violations
+     - 1,094,227 (placed)
+     - ``010-residual-control-route.rst``
