@@ -3,13 +3,16 @@
 module ilp_fifo_props #(
   parameter int WIDTH = 4,
   parameter int DEPTH = 4,
-  parameter bit RATE = 1'b0
+  parameter bit RATE = 1'b0,
+  parameter bit DROP = 1'b0
 ) (
   input logic             clk,
   input logic             rst_n,
   input logic             in_valid,
   input logic [WIDTH-1:0] in_data,
   input logic             rd_en,
+  input logic             drop_next,
+  input logic             skip,
   input logic             pick
 );
 
@@ -22,6 +25,9 @@ module ilp_fifo_props #(
   logic                  empty;
   logic                  full;
   logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic                  dropped;
+  logic                  drop_mark;
 
   ilp_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_fifo (
     .clk      (clk),
@@ -30,20 +36,24 @@ module ilp_fifo_props #(
     .in_valid (in_valid),
     .in_data  (in_data),
     .in_ready (in_ready),
-    .in_drop_next (1'b0),
-    .in_dropped (),
+    .in_drop_next (drop_next),
+    .in_dropped (dropped),
     .rd_en    (rd_en),
-    .skip     (1'b0),
+    .skip     (skip),
     .rd_data  (rd_data),
     .rd_valid (rd_valid),
     .empty    (empty),
     .full     (full),
     .count    (count),
-    .count_next ()
+    .count_next (count_next)
   );
 
   logic             accept;
+  logic             kept;
+  logic             read;
   logic             pop;
+  logic             drop_seen;
+  logic [COUNT_BITS-1:0] count_expected;
   logic [TALLY_BITS-1:0] stored;
   logic             in_flight;
   logic             popped;
@@ -56,7 +66,30 @@ module ilp_fifo_props #(
   logic [2:0]       streak;
 
   assign accept = in_valid & in_ready;
-  assign pop = rd_en & ~empty;
+  assign kept = accept & ~drop_mark;
+  assign read = rd_en & ~empty;
+  assign pop = (rd_en | skip) & ~empty;
+
+  // Without DROP the FIFO is used as the north and motion FIFOs use it
+  always_comb begin
+    if (!DROP) begin
+      assume (!drop_next);
+      assume (!skip);
+    end
+  end
+
+  // Mirror the drop mark, which applies to the transfer of the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_mark <= 1'b0;
+      drop_seen <= 1'b0;
+      count_expected <= '0;
+    end else begin
+      drop_mark <= drop_next;
+      drop_seen <= accept & drop_mark;
+      count_expected <= count_next;
+    end
+  end
 
   // Start in reset
   always_ff @(posedge clk) begin
@@ -76,9 +109,9 @@ module ilp_fifo_props #(
       in_flight <= 1'b0;
       popped <= 1'b0;
     end else begin
-      stored <= stored + TALLY_BITS'(accept) - TALLY_BITS'(pop);
-      in_flight <= accept;
-      popped <= pop;
+      stored <= stored + TALLY_BITS'(kept) - TALLY_BITS'(pop);
+      in_flight <= kept;
+      popped <= read;
     end
   end
 
@@ -92,7 +125,7 @@ module ilp_fifo_props #(
     end else begin
       check_read <= 1'b0;
       if (!tracking) begin
-        if (accept && pick) begin
+        if (kept && pick) begin
           tracking <= 1'b1;
           tracked_data <= in_data;
           ahead <= stored - TALLY_BITS'(pop);
@@ -100,7 +133,7 @@ module ilp_fifo_props #(
       end else if (pop) begin
         if (ahead == '0) begin
           tracking <= 1'b0;
-          check_read <= 1'b1;
+          check_read <= read;
         end else begin
           ahead <= ahead - 1'b1;
         end
@@ -121,6 +154,8 @@ module ilp_fifo_props #(
       read_valid_after_pop: assert (rd_valid == popped);
       ready_has_room: assert (!in_ready || stored < TALLY_BITS'(DEPTH));
       data_in_order: assert (!check_read || (rd_valid && rd_data == tracked_data));
+      dropped_exact: assert (dropped == drop_seen);
+      count_next_exact: assert (count == count_expected);
     end
   end
 
@@ -144,6 +179,9 @@ module ilp_fifo_props #(
       end
       reach_checked_read: cover (check_read);
       reach_six_transfers: cover (streak == 3'd6);
+      if (DROP) begin
+        reach_checked_after_drop: cover (check_read && drop_seen);
+      end
     end
   end
 
