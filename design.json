@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
+      "+test=partial_on",
       "+test=idle",
       "+test=paced",
       "+test=motion",

@@ -24,6 +24,7 @@ package ilp_bench_pkg;
   localparam int REG_STATUS = 'h00c;
   localparam int REG_IRQ_STATUS = 'h010;
   localparam int REG_IRQ_ENABLE = 'h014;
+  localparam int REG_PICTURE = 'h018;
 
   localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_BIST = 32'h2;

@@ -91,7 +91,7 @@ module ilp_control_tests (
     int unmapped [7];
 
     // Check reset values
-    reg_expect(REG_ID, {16'h494c, 8'h01, 8'(LANES)}, 32'hffff_ffff, "ID");
+    reg_expect(REG_ID, {16'h494c, 8'h02, 8'(LANES)}, 32'hffff_ffff, "ID");
     reg_expect(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL");
     reg_expect(REG_SIZE, 32'h0, SIZE_FIELDS, "SIZE reset");
     reg_expect(REG_STATUS, 32'h0, 32'h7, "STATUS reset");
@@ -119,9 +119,9 @@ module ilp_control_tests (
     // Check read-only registers and unmapped addresses
     reg_write(REG_ID, 32'h0);
     reg_write(REG_STATUS, 32'hffff_ffff);
-    reg_expect(REG_ID, {16'h494c, 8'h01, 8'(LANES)}, 32'hffff_ffff, "ID after a write");
+    reg_expect(REG_ID, {16'h494c, 8'h02, 8'(LANES)}, 32'hffff_ffff, "ID after a write");
     reg_expect(REG_STATUS, 32'h0, 32'h7, "STATUS after a write");
-    unmapped = '{'h018, 'h01c, 'h104, 'h108, 'h814, 'hffc, 'h0fc};
+    unmapped = '{'h01c, 'h020, 'h104, 'h108, 'h814, 'hffc, 'h0fc};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hffff_ffff);
       reg_expect(unmapped[i], 32'h0, 32'hffff_ffff, "unmapped address");
@@ -169,7 +169,7 @@ module ilp_control_tests (
       tb_bestla_ilp.u_axi.write(REG_SIZE, 32'h0005_0007, 4'hf, 0, ok);
       begin
         tb_bestla_ilp.u_axi.read(REG_ID, data, ok);
-        if (data !== {16'h494c, 8'h01, 8'(LANES)})
+        if (data !== {16'h494c, 8'h02, 8'(LANES)})
           fail($sformatf("ID read beside a write: %08h", data));
       end
     join

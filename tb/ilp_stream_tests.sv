@@ -14,6 +14,7 @@ module ilp_stream_tests (
     case (test)
       "workload": workload();
       "partial": partial();
+      "partial_on": partial_on();
       "idle": idle();
       "paced": paced();
       "motion": motion();
@@ -49,8 +50,15 @@ module ilp_stream_tests (
     full_rate(add_picture(8, 2, run_seed, RES_PRED_ON, REQUEST_FREE));
   endtask
 
-  // Partial load: the same traffic with residual prediction off, over three base rows
+  // Partial load: the same traffic with residual prediction off in every macroblock and in
+  // PICTURE, over three base rows; the base source still offers every block
   task automatic partial();
+    tb_bestla_ilp.u_seq.reg_write(REG_PICTURE, 32'h0);
+    full_rate(add_picture(8, 3, run_seed, RES_PRED_OFF, REQUEST_FREE));
+  endtask
+
+  // Partial load with PICTURE.RES_PRED left at 1, so only the per-macroblock savings apply
+  task automatic partial_on();
     full_rate(add_picture(8, 3, run_seed, RES_PRED_OFF, REQUEST_FREE));
   endtask
 

@@ -341,7 +341,7 @@ module tb_bestla_ilp;
 
     // Check the lane count that the bench is built for, then run the test
     u_seq.power_up();
-    u_seq.reg_expect(REG_ID, {16'h494c, 8'h01, 8'(LANES)}, 32'hffff_ffff, "ID and lane count");
+    u_seq.reg_expect(REG_ID, {16'h494c, 8'h02, 8'(LANES)}, 32'hffff_ffff, "ID and lane count");
     u_stream_tests.run(test, found);
     if (!found)
       u_control_tests.run(test, found);
