@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and the plan. A second review of the plan added four cases (S1 to S4). Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it. Run names are those of ``design.json``, and flow runs are recorded in ``runs/``.
+The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and the plan. A second review of the plan added four cases (S1 to S4). The per-picture residual prediction control was reviewed from its specification before its RTL, by an engineer who had no part in it (P1 to P12). Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it. Run names are those of ``design.json``, and flow runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,63 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - serious
      - The FIFOs keep early beats, nothing is taken for a picture before its start, and only a core reset empties them.
      - ``late``
+   * - P1
+     - The rule for the drop mark, read literally, leaves the mark high one cycle after the last block that it should drop, so the next picture's first block is discarded and every later picture is shifted by a block.
+     - serious
+     - The mark compares the blocks still due with the FIFO's entries, the current ready and this cycle's removals, so a seen drop counts before the next mark; the interface defines a picture's blocks as exactly the first 24 x WIDTH x HEIGHT transferred.
+     - ``drop_depth4`` FIFO proof; ``partial`` (576 blocks of 576 dropped at the port)
+   * - P2
+     - A count of handshakes would end the picture while its last block still sits in the FIFO, and the next picture would use it.
+     - serious
+     - The count covers blocks popped unread or dropped, not transfers, and the picture ends only when it reaches 0.
+     - ``drop_depth4`` FIFO proof (``dropped_exact``, ``count_matches``); ``partial``
+   * - P3
+     - A base source that stops short leaves BUSY high with every output delivered, and nothing says so.
+     - serious
+     - The interface states that such a picture does not end, that START is dropped and BIST not entered until the last block arrives or the core is reset, and that a core reset ends it without DONE.
+     - not yet covered by a testbench run
+   * - P4
+     - RES_PRED_ERROR as a one-cycle event is missed by axi_clk half the time.
+     - serious
+     - The event is stretched to two core cycles like DONE and FRAME_ERROR, and the specification lists it with them.
+     - ``tb_ilp_axi_regs`` (bit 3 of IRQ_STATUS); not yet covered by a testbench run on the block
+   * - P5
+     - The texts disagree on what is stored and which gates stay shut in a picture without residual prediction.
+     - minor
+     - The specification names the gates that stay shut and the registers that keep running.
+     - ``partial`` (no block register load, no line-buffer access, no stage-2 data clock)
+   * - P6
+     - ``base_res_ready`` "can stay high" gives no rule a testbench can check.
+     - minor
+     - The interface gives the rule: high within 8 core cycles of the start until the picture's last block has been transferred.
+     - not yet covered by a testbench assertion
+   * - P7
+     - The reset paragraphs name only the size and DONE.
+     - minor
+     - The core's copy of RES_PRED and every event are named, with the copy's reset value.
+     - ``resets`` (control at 1)
+   * - P8
+     - RES_PRED_ERROR has no first-beat rule and no order against DONE.
+     - minor
+     - The first beat is the block's own count, and the bit is set when that beat leaves the north FIFO, always before DONE. No latency bound is given, since it depends on the fill of the north FIFO.
+     - not yet covered by a testbench run
+   * - P9
+     - The base input rules still say that the residual port stalls in odd rows and that early blocks are used by the next picture.
+     - minor
+     - Both rules name the exception of a picture without residual prediction.
+     - ``partial``
+   * - P10
+     - The count needs 19 bits, and no simulation reaches its upper bits.
+     - minor
+     - The width and the load value (24 x WIDTH x HEIGHT, at most 391,680) are in the specification.
+     - not covered: the largest picture takes 14.6 million cycles; the bench covers small pictures only
+   * - P11
+     - The testbench and model cannot see the change as they stood.
+     - minor
+     - ID version, PICTURE and the partial-load runs follow the register map; the model's control field and the switch cases are the remaining testbench work.
+     - ``registers``, ``partial``, ``partial_on``
+   * - P12
+     - The power measurement was not fully defined.
+     - minor
+     - ``partial`` is the bounded run (control off), ``partial_on`` the unbounded one, both with the base source offering every block.
+     - ``scripts/own/power_ratio.sh``, ``make power``
