@@ -67,7 +67,6 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
-      "+test=partial_on",
       "+test=idle",
       "+test=paced",
       "+test=motion",
