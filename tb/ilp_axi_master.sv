@@ -51,7 +51,7 @@ module ilp_axi_master (
   logic [11:0] taken_address = '0;
   logic [31:0] taken_data = '0;
   logic [3:0] taken_strobe = '0;
-  logic [2:0] enable_shadow = '0;
+  logic [3:0] enable_shadow = '0;
   longint enable_edge = 0;
 
   int address_taken = 0;
@@ -145,7 +145,7 @@ module ilp_axi_master (
       // Follow IRQ_ENABLE; the write lands one cycle after its handshakes and irq may follow a cycle later
       if (write_edge >= 0 && edge_count == write_edge + 1 && taken_address[11:2] == 10'(REG_IRQ_ENABLE >> 2) &&
           taken_strobe[0]) begin
-        enable_shadow = taken_data[2:0];
+        enable_shadow = taken_data[3:0];
         enable_edge = edge_count;
       end
       if (enable_shadow == '0 && edge_count > enable_edge + 2 && irq !== 1'b0)
@@ -201,7 +201,56 @@ module ilp_axi_master (
     end
   endtask
 
+  // Carry out each access in a process of its own. A test then waits on one flag instead of holding
+  // a copy of the access, which keeps the compiled bench small.
+  int write_address = 0;
+  logic [31:0] write_data = '0;
+  logic [3:0] write_strobe = '0;
+  int write_order = 0;
+  logic write_ok = 1'b0;
+  logic write_pending = 1'b0;
+  int read_address = 0;
+  logic [31:0] read_data = '0;
+  logic read_ok = 1'b0;
+  logic read_pending = 1'b0;
+
   task automatic write(int address, logic [31:0] data, logic [3:0] strobe, int order, output logic ok);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_order = order;
+    write_pending = 1'b1;
+    wait (!write_pending);
+    ok = write_ok;
+  endtask
+
+  task automatic read(int address, output logic [31:0] data, output logic ok);
+    read_address = address;
+    read_pending = 1'b1;
+    wait (!read_pending);
+    data = read_data;
+    ok = read_ok;
+  endtask
+
+  always begin
+    logic ok;
+    wait (write_pending);
+    perform_write(write_address, write_data, write_strobe, write_order, ok);
+    write_ok = ok;
+    write_pending = 1'b0;
+  end
+
+  always begin
+    logic ok;
+    logic [31:0] data;
+    wait (read_pending);
+    perform_read(read_address, data, ok);
+    read_data = data;
+    read_ok = ok;
+    read_pending = 1'b0;
+  end
+
+  task automatic perform_write(int address, logic [31:0] data, logic [3:0] strobe, int order, output logic ok);
     logic address_done;
     logic data_done;
     int waited;
@@ -257,7 +306,7 @@ module ilp_axi_master (
     bready = 1'b0;
   endtask
 
-  task automatic read(int address, output logic [31:0] data, output logic ok);
+  task automatic perform_read(int address, output logic [31:0] data, output logic ok);
     int waited;
     ok = 1'b1;
     waited = 0;

@@ -17,6 +17,9 @@ package ilp_bench_pkg;
   // Core cycles from the last output of a picture to DONE and BUSY low, at the most
   localparam int DONE_CYCLES = 8;
 
+  // Core cycles from the start of a picture without residual prediction to base_res_ready high
+  localparam int READY_CYCLES = 8;
+
   // Register addresses
   localparam int REG_ID = 'h000;
   localparam int REG_CTRL = 'h004;
@@ -32,13 +35,19 @@ package ilp_bench_pkg;
   localparam logic [31:0] IRQ_DONE = 32'h1;
   localparam logic [31:0] IRQ_FRAME_ERROR = 32'h2;
   localparam logic [31:0] IRQ_SIZE_ERROR = 32'h4;
+  localparam logic [31:0] IRQ_RES_PRED_ERROR = 32'h8;
+  localparam logic [31:0] IRQ_BITS = 32'hf;
   localparam logic [31:0] SIZE_FIELDS = 32'h00ff_007f;
+  localparam logic [31:0] PICTURE_RES_PRED = 32'h1;
+  localparam int PICTURE_RESET = int'(PictureResPredReset);
+  localparam logic [31:0] ID_WORD = {16'h494c, IdVersion, 8'(LANES)};
 
   // Residual prediction pattern of a picture
   localparam int RES_PRED_RANDOM = 0;
   localparam int RES_PRED_ON = 1;
   localparam int RES_PRED_OFF = 2;
   localparam int RES_PRED_EVEN_OFF = 3;
+  localparam int RES_PRED_FIRST_ON = 4;
 
   // Motion requester behaviour of a picture
   localparam int REQUEST_FREE = 0;
@@ -54,6 +63,7 @@ package ilp_bench_pkg;
     int res_pred;
     int request;
     int bad_last;
+    int control;
   } picture_t;
 
   // Picture list, walked in order by every source and checker
@@ -70,6 +80,9 @@ package ilp_bench_pkg;
   // Last picture for which a START was written
   int start_written = -1;
 
+  // PICTURE.RES_PRED as last written, or its reset value after a register reset
+  int picture_register = PICTURE_RESET;
+
   // Stall settings in percent, paced base source and residual lag
   int base_res_stall = 0;
   int base_mv_stall = 0;
@@ -79,6 +92,20 @@ package ilp_bench_pkg;
   int rec_hold_low = 0;
   int base_paced = 0;
   int base_res_lag = 0;
+
+  // Base residual source that offers blocks only as the north stream frees their slots
+  int base_res_follow = 0;
+
+  // Cycles between base residual blocks, and the picture whose last block is held back
+  int base_res_spacing = 0;
+  int base_res_withhold = -1;
+
+  // Picture without residual prediction whose blocks base_res_ready must take, and from which cycle
+  int ready_picture = -1;
+  longint ready_from = 0;
+
+  // Macroblocks of each picture that the north source sends and the requester asks for, all when negative
+  int stream_mb_limit = -1;
 
   // Progress, each written by one agent
   longint core_cycle = 0;
@@ -109,7 +136,9 @@ package ilp_bench_pkg;
       $display("BENCH FAIL %s", what);
   endfunction
 
-  function automatic int add_picture(int width, int height, int seed, int res_pred, int request);
+  // Control is the PICTURE.RES_PRED that the picture starts with
+  function automatic int add_picture(int width, int height, int seed, int res_pred, int request,
+                                     int control = 1);
     picture_t pic;
     pic.width = width;
     pic.height = height;
@@ -117,6 +146,7 @@ package ilp_bench_pkg;
     pic.res_pred = res_pred;
     pic.request = request;
     pic.bad_last = -1;
+    pic.control = control;
     pictures[picture_count] = pic;
     picture_count++;
     return picture_count - 1;
@@ -299,6 +329,7 @@ package ilp_bench_pkg;
       RES_PRED_ON: return 1'b1;
       RES_PRED_OFF: return 1'b0;
       RES_PRED_EVEN_OFF: return (row % 2 == 1) ? h[4] : 1'b0;
+      RES_PRED_FIRST_ON: return m == 0;
       default: return h[4] | h[5];
     endcase
   endfunction
@@ -366,12 +397,36 @@ package ilp_bench_pkg;
     return quadrant_t8x8(base_flags(pic, mb_base_x(pic, m), mb_base_y(pic, m)), mb_quadrant(pic, m));
   endfunction
 
+  function automatic logic mb_combined_res_pred(picture_t pic, int m);
+    return mb_res_pred(1'(pic.control), enh_res_pred(pic, m));
+  endfunction
+
   function automatic logic [LANES*8-1:0] expected_beat(picture_t pic, int m, int beat, quadrant_t quad,
                                                       logic t8x8);
     logic [63:0] result;
-    result = rec_beat(quad, t8x8, enh_res_pred(pic, m), LANES, beat, 80'(enh_res(pic, m, beat)),
+    result = rec_beat(quad, t8x8, mb_combined_res_pred(pic, m), LANES, beat, 80'(enh_res(pic, m, beat)),
                       64'(enh_pred(pic, m, beat)));
     return result[LANES*8-1:0];
+  endfunction
+
+  // Interrupt bits that a whole picture leaves set
+  function automatic logic [31:0] picture_events(int index);
+    picture_t pic;
+    logic [31:0] events;
+    pic = pictures[index];
+    events = IRQ_DONE;
+    if (pic.bad_last >= 0)
+      events |= IRQ_FRAME_ERROR;
+    for (int m = 0; m < picture_mbs(index); m++)
+      if (mb_res_pred_error(1'(pic.control), enh_res_pred(pic, m)))
+        events |= IRQ_RES_PRED_ERROR;
+    return events;
+  endfunction
+
+  function automatic int picture_res_total(int index);
+    picture_t pic;
+    pic = pictures[index];
+    return picture_res_blocks(pic.width, pic.height);
   endfunction
 
   function automatic answer_t expected_answer(picture_t pic, int m);

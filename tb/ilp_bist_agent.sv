@@ -35,6 +35,9 @@ module ilp_bist_agent (
   logic [63:0] held = '0;
   int reads_checked = 0;
 
+  // Set while test mode holds the macros, so that no access through the port counts
+  logic macros_held = 1'b0;
+
   initial begin
     enable = 1'b0;
     men = '0;
@@ -85,7 +88,7 @@ module ilp_bist_agent (
       end else if (judged && dout !== held) begin
         fail($sformatf("bist_dout changed from %h to %h without a read", held, dout));
       end
-      if (ren) begin
+      if (ren && !macros_held) begin
         first = lowest(men);
         if (first >= 0) begin
           slot = (due_head + due_count) % 8;
@@ -95,7 +98,7 @@ module ilp_bist_agent (
           due_count++;
         end
       end
-      if (wen)
+      if (wen && !macros_held)
         for (int m = 0; m < 5; m++)
           if (men[m]) begin
             contents[m][addr] = (contents[m][addr] & ~bm) | (din & bm);

@@ -101,6 +101,28 @@ package ilp_model_pkg;
     return 8'(out);
   endfunction
 
+  // Picture control
+
+  localparam logic [7:0] IdVersion = 8'h02;
+
+  // PICTURE.RES_PRED after a register-domain reset
+  localparam logic PictureResPredReset = 1'b1;
+
+  // A macroblock combines with up only if its picture allows residual prediction
+  function automatic logic mb_res_pred(logic picture_res_pred, logic enh_res_pred);
+    return picture_res_pred & enh_res_pred;
+  endfunction
+
+  // A first beat asking for residual prediction in a picture without it raises RES_PRED_ERROR
+  function automatic logic mb_res_pred_error(logic picture_res_pred, logic enh_res_pred);
+    return !picture_res_pred && enh_res_pred;
+  endfunction
+
+  // Base residual blocks that a picture takes before it can end, those sent before its START included
+  function automatic int picture_res_blocks(int width, int height);
+    return 24 * width * height;
+  endfunction
+
   // Index 0 to 383 in beat order: 16x16 luma, then 8x8 Cb and 8x8 Cr
   function automatic logic [7:0] rec_sample(quadrant_t quad, logic t8x8, logic res_pred,
                                             int index, int enh_res, int pred);
@@ -303,6 +325,17 @@ package ilp_model_pkg;
     errors += expect_int("sample 275", rec_sample(quad, 1'b0, 1'b1, 275, 5, 100), 111);
     errors += expect_int("sample 275 off", rec_sample(quad, 1'b0, 1'b0, 275, 5, 100), 105);
     errors += expect_int("sample 320", rec_sample(quad, 1'b0, 1'b1, 320, -55, 0), 200);
+
+    // check the picture control
+    errors += expect_int("picture on", int'(mb_res_pred(1'b1, 1'b1)), 1);
+    errors += expect_int("picture off", int'(mb_res_pred(1'b0, 1'b1)), 0);
+    errors += expect_int("flag off", int'(mb_res_pred(1'b1, 1'b0)), 0);
+    errors += expect_int("error off", int'(mb_res_pred_error(1'b0, 1'b1)), 1);
+    errors += expect_int("no error on", int'(mb_res_pred_error(1'b1, 1'b1)), 0);
+    errors += expect_int("no error flag 0", int'(mb_res_pred_error(1'b0, 1'b0)), 0);
+    errors += expect_int("sample 275 picture off", rec_sample(quad, 1'b0, mb_res_pred(1'b0, 1'b1), 275, 5, 100), 105);
+    errors += expect_int("blocks 1x1", picture_res_blocks(1, 1), 24);
+    errors += expect_int("blocks 64x255", picture_res_blocks(64, 255), 391680);
 
     // check the quadrant select and a whole beat
     blocks = '1;

@@ -84,6 +84,8 @@ module ilp_motion_agent (
     int needed;
     if (request_picture >= picture_count || request_picture > north_released)
       return 1'b0;
+    if (stream_mb_limit >= 0 && request_mb >= stream_mb_limit)
+      return 1'b0;
     pic = pictures[request_picture];
     row_start = request_mb - request_mb % (2 * pic.width);
     case (pic.request)

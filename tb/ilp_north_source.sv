@@ -47,6 +47,8 @@ module ilp_north_source (
   function automatic logic may_send();
     if (picture >= picture_count || picture > north_released)
       return 1'b0;
+    if (stream_mb_limit >= 0 && mb >= stream_mb_limit)
+      return 1'b0;
     return answers_allow(pictures[picture]);
   endfunction
 

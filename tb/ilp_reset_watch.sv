@@ -5,6 +5,7 @@
 module ilp_reset_watch (
   input  logic clk,
   input  logic reset_n,
+  input  logic direct,
   output logic in_reset,
   output logic live
 );
@@ -31,8 +32,9 @@ module ilp_reset_watch (
   // The domain enters reset at the second or third edge after the pin falls and leaves it at the
   // second or third after it rises, and its readies rise one edge later at the earliest. So reset
   // values are certain from the fourth sampling edge after the fall to the third after the rise,
-  // and nothing is judged in the edges between the fall and that point.
-  assign in_reset = (!reset_n && low_run >= 3) || (reset_n && acted && high_run <= 2);
+  // and nothing is judged in the edges between the fall and that point. In test mode the pin acts
+  // directly, so the domain is in reset exactly while the pin is low.
+  assign in_reset = direct ? !reset_n : (!reset_n && low_run >= 3) || (reset_n && acted && high_run <= 2);
   assign live = reset_n && acted && high_run >= 3;
 
 endmodule

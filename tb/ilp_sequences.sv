@@ -6,7 +6,8 @@ module ilp_sequences (
   input  logic clk,
   input  logic axi_clk,
   output logic rst_n,
-  output logic axi_rst_n
+  output logic axi_rst_n,
+  output logic test_mode
 );
 
   import ilp_bench_pkg::*;
@@ -19,6 +20,7 @@ module ilp_sequences (
   initial begin
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    test_mode = 1'b0;
   end
 
   task automatic core_cycles(int count);
@@ -79,12 +81,15 @@ module ilp_sequences (
       axi_rst_n = 1'b0;
   endtask
 
+  // A register reset returns PICTURE to its reset value, whatever was written before it
   task automatic release_reset(logic core_domain, real offset_ns);
     #(offset_ns);
-    if (core_domain)
+    if (core_domain) begin
       rst_n = 1'b1;
-    else
+    end else begin
       axi_rst_n = 1'b1;
+      picture_register = PICTURE_RESET;
+    end
   endtask
 
   task automatic core_reset(int cycles, int phase, real offset_ns);
@@ -107,6 +112,7 @@ module ilp_sequences (
     #(offset_ns);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    picture_register = PICTURE_RESET;
   endtask
 
   // Let both synchronizers fill with ones first. A register behind a closed clock gate is
@@ -120,6 +126,31 @@ module ilp_sequences (
     #(period_ns / 4);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    picture_register = PICTURE_RESET;
+    core_cycles(10);
+  endtask
+
+  // Enter test mode between two edges. Leave it only with both resets held low, because a scan test
+  // leaves every register arbitrary.
+  task automatic enter_test_mode();
+    @(posedge clk);
+    #(period_ns / 4);
+    test_mode = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    @(posedge axi_clk);
+    #(period_ns / 4);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    core_cycles(10);
+    #(period_ns / 4);
+    test_mode = 1'b0;
+    core_cycles(10);
+    #(period_ns / 4);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    picture_register = PICTURE_RESET;
     core_cycles(10);
   endtask
 
@@ -131,20 +162,39 @@ module ilp_sequences (
     return {8'h00, 8'(pic.height), 9'h000, 7'(pic.width)};
   endfunction
 
+  task automatic write_picture(int control);
+    reg_write(REG_PICTURE, 32'(control));
+    picture_register = control;
+  endtask
+
+  // Write PICTURE only where the register does not already hold the picture's control, so a lost
+  // write or a wrong reset value shows in the output
   task automatic start_picture(int index, int base_ahead);
+    picture_t pic;
+    pic = pictures[index];
     reg_write(REG_SIZE, size_word(index));
+    if (picture_register != pic.control)
+      write_picture(pic.control);
     start_written = index;
     reg_write(REG_CTRL, 32'h1);
+    if (pic.control == 0) begin
+      ready_picture = index;
+      ready_from = core_cycle + READY_CYCLES;
+    end
     north_released = index;
     if (base_released < index + base_ahead)
       base_released = index + base_ahead;
   endtask
 
+  // Wait for the last output, answer and base residual block of a picture
   task automatic wait_outputs(int index);
     while (tb_bestla_ilp.u_rec.position < (index + 1) * 65536 ||
-           tb_bestla_ilp.u_motion.position < (index + 1) * 65536)
+           tb_bestla_ilp.u_motion.position < (index + 1) * 65536 ||
+           tb_bestla_ilp.u_base_res.position < (index + 1) * 65536)
       @(posedge clk);
     picture_end_cycle = last_rec_cycle > last_answer_cycle ? last_rec_cycle : last_answer_cycle;
+    if (tb_bestla_ilp.u_base_res.picture_end_cycle > picture_end_cycle)
+      picture_end_cycle = tb_bestla_ilp.u_base_res.picture_end_cycle;
   endtask
 
   // Wait for BUSY to fall after the last output, then take DONE
@@ -167,15 +217,15 @@ module ilp_sequences (
     pic = pictures[index];
     wait_outputs(index);
     wait_idle($sformatf("picture %0d", index));
-    reg_expect(REG_IRQ_STATUS, status_bits, 32'h7, $sformatf("IRQ_STATUS after picture %0d", index));
+    reg_expect(REG_IRQ_STATUS, status_bits, IRQ_BITS, $sformatf("IRQ_STATUS after picture %0d", index));
     reg_write(REG_IRQ_STATUS, status_bits);
     note_finished(index);
-    $display("[%0d ns] %s: picture %0d (%0dx%0d) done, %0d beats and %0d answers checked so far", $time,
-             test_name, index, pic.width, pic.height, rec_beats, answers);
+    $display("[%0d ns] %s: picture %0d (%0dx%0d, RES_PRED %0d) done, %0d beats and %0d answers checked so far",
+             $time, test_name, index, pic.width, pic.height, pic.control, rec_beats, answers);
   endtask
 
   task automatic finish_picture(int index);
-    finish_picture_with(index, IRQ_DONE);
+    finish_picture_with(index, picture_events(index));
   endtask
 
   function automatic void note_finished(int index);

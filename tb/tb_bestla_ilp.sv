@@ -11,6 +11,7 @@ module tb_bestla_ilp;
   logic axi_clk = 1'b0;
   logic rst_n;
   logic axi_rst_n;
+  logic test_mode;
 
   // Base input
   logic base_res_valid;
@@ -105,7 +106,7 @@ module tb_bestla_ilp;
     .rst_n(rst_n),
     .axi_rst_n(axi_rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(8'h00),
     .scan_out(scan_out),
     .base_res_valid(base_res_valid),
@@ -163,6 +164,7 @@ module tb_bestla_ilp;
   ilp_reset_watch u_core_watch (
     .clk(clk),
     .reset_n(rst_n),
+    .direct(test_mode),
     .in_reset(core_in_reset),
     .live(core_live)
   );
@@ -170,6 +172,7 @@ module tb_bestla_ilp;
   ilp_reset_watch u_axi_watch (
     .clk(axi_clk),
     .reset_n(axi_rst_n),
+    .direct(test_mode),
     .in_reset(axi_in_reset),
     .live(axi_live)
   );
@@ -182,7 +185,8 @@ module tb_bestla_ilp;
     .ready(base_res_ready),
     .data(base_res_word),
     .position(base_res_position),
-    .leader_position(base_mv_position)
+    .leader_position(base_mv_position),
+    .north_position(north_position)
   );
 
   ilp_base_source #(.MOTION(1'b1), .WIDTH(64)) u_base_mv (
@@ -192,7 +196,8 @@ module tb_bestla_ilp;
     .ready(base_mv_ready),
     .data(base_mv_data),
     .position(base_mv_position),
-    .leader_position(base_mv_position)
+    .leader_position(base_mv_position),
+    .north_position(north_position)
   );
 
   ilp_north_source u_north (
@@ -281,7 +286,8 @@ module tb_bestla_ilp;
     .clk(clk),
     .axi_clk(axi_clk),
     .rst_n(rst_n),
-    .axi_rst_n(axi_rst_n)
+    .axi_rst_n(axi_rst_n),
+    .test_mode(test_mode)
   );
 
   ilp_stream_tests u_stream_tests (
@@ -320,10 +326,12 @@ module tb_bestla_ilp;
     $finish;
   endtask
 
-  // Run the test named by +test
+  // Run the tests named by +test, one after another where a comma separates them
   initial begin
     string test;
+    string tests [$];
     int seed;
+    int from;
     logic found;
     test = "workload";
     seed = 1;
@@ -339,21 +347,32 @@ module tb_bestla_ilp;
     u_motion.random_state = agent_seed(seed, 5);
     $display("test %s seed %0d", test, seed);
 
-    // Check the lane count that the bench is built for, then run the test
+    from = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    // Check the lane count that the bench is built for, then run the tests
     u_seq.power_up();
-    u_seq.reg_expect(REG_ID, {16'h494c, 8'h02, 8'(LANES)}, 32'hffff_ffff, "ID and lane count");
-    u_stream_tests.run(test, found);
-    if (!found)
-      u_control_tests.run(test, found);
-    if (!found)
-      fail($sformatf("no test named %s", test));
+    u_seq.reg_expect(REG_ID, ID_WORD, 32'hffff_00ff, "ID and lane count");
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      u_stream_tests.run(tests[i], found);
+      if (!found)
+        u_control_tests.run(tests[i], found);
+      if (!found)
+        fail($sformatf("no test named %s", tests[i]));
+    end
     finish_run(test);
   end
 
   // Stop a run that hangs
   always @(posedge clk)
     if (core_cycle == watchdog_cycles) begin
-      $display("BENCH FAIL watchdog: no end after %0d core cycles", core_cycle);
+      $display("BENCH FAIL watchdog: no end after %0d core cycles, streams at output %h, answers %h, north %h, base residual %h and motion %h",
+               core_cycle, rec_position, answer_position, north_position, base_res_position, base_mv_position);
       $finish;
     end
 
