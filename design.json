@@ -67,10 +67,10 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
+      "+test=partial_on",
       "+test=idle",
       "+test=paced",
-      "+test=motion",
-      "+test=late",
+      "+test=motion,late",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=registers",

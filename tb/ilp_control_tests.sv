@@ -41,11 +41,11 @@ module ilp_control_tests (
     reg_write(REG_SIZE, size);
     reg_write(REG_CTRL, 32'h1);
     tb_bestla_ilp.u_seq.axi_cycles(8);
-    reg_expect(REG_IRQ_STATUS, IRQ_SIZE_ERROR, 32'h7, what);
+    reg_expect(REG_IRQ_STATUS, IRQ_SIZE_ERROR, IRQ_BITS, what);
     reg_expect(REG_STATUS, 32'h0, STATUS_BUSY, what);
     expect_irq(1'b1, what);
     reg_write(REG_IRQ_STATUS, IRQ_SIZE_ERROR);
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, {what, " cleared"});
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, {what, " cleared"});
     expect_irq(1'b0, {what, " cleared"});
   endtask
 
@@ -88,15 +88,16 @@ module ilp_control_tests (
     logic [31:0] data;
     logic [31:0] expected;
     logic ok;
-    int unmapped [7];
+    int unmapped [8];
 
     // Check reset values
-    reg_expect(REG_ID, {16'h494c, 8'h02, 8'(LANES)}, 32'hffff_ffff, "ID");
+    reg_expect(REG_ID, ID_WORD, 32'hffff_ffff, "ID");
     reg_expect(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL");
     reg_expect(REG_SIZE, 32'h0, SIZE_FIELDS, "SIZE reset");
     reg_expect(REG_STATUS, 32'h0, 32'h7, "STATUS reset");
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS reset");
-    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE reset");
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "IRQ_STATUS reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, "IRQ_ENABLE reset");
+    reg_expect(REG_PICTURE, PICTURE_RES_PRED, 32'hffff_ffff, "PICTURE reset");
     expect_irq(1'b0, "irq after reset");
 
     // Check read-write fields and byte strobes
@@ -110,26 +111,39 @@ module ilp_control_tests (
     tb_bestla_ilp.u_seq.reg_write_strobe(REG_SIZE, 32'hffff_ffff, 4'b0000);
     reg_expect(REG_SIZE, 32'h0012_0005, SIZE_FIELDS, "SIZE after strobes");
     reg_write(REG_IRQ_ENABLE, 32'hffff_ffff);
-    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE all ones");
+    reg_expect(REG_IRQ_ENABLE, IRQ_BITS, IRQ_BITS, "IRQ_ENABLE all ones");
     tb_bestla_ilp.u_seq.reg_write_strobe(REG_IRQ_ENABLE, 32'h0, 4'b1110);
-    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE upper strobes");
+    reg_expect(REG_IRQ_ENABLE, IRQ_BITS, IRQ_BITS, "IRQ_ENABLE upper strobes");
     tb_bestla_ilp.u_seq.reg_write_strobe(REG_IRQ_ENABLE, 32'h0, 4'b0001);
-    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE cleared");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, "IRQ_ENABLE cleared");
+    reg_write(REG_PICTURE, 32'hffff_fffe);
+    reg_expect(REG_PICTURE, 32'h0, 32'hffff_ffff, "PICTURE all ones but RES_PRED");
+    reg_write(REG_PICTURE, 32'hffff_ffff);
+    reg_expect(REG_PICTURE, PICTURE_RES_PRED, 32'hffff_ffff, "PICTURE all ones");
+    tb_bestla_ilp.u_seq.reg_write_strobe(REG_PICTURE, 32'h0, 4'b1110);
+    reg_expect(REG_PICTURE, PICTURE_RES_PRED, 32'hffff_ffff, "PICTURE upper strobes");
+    tb_bestla_ilp.u_seq.reg_write_strobe(REG_PICTURE, 32'h0, 4'b0001);
+    reg_expect(REG_PICTURE, 32'h0, 32'hffff_ffff, "PICTURE cleared");
+    reg_write(REG_PICTURE + 3, 32'h1);
+    reg_expect(REG_PICTURE + 1, PICTURE_RES_PRED, 32'hffff_ffff, "PICTURE at an unaligned address");
 
-    // Check read-only registers and unmapped addresses
+    // Check read-only registers and unmapped addresses, with PICTURE at 0 so that an alias shows
+    tb_bestla_ilp.u_seq.write_picture(0);
     reg_write(REG_ID, 32'h0);
     reg_write(REG_STATUS, 32'hffff_ffff);
-    reg_expect(REG_ID, {16'h494c, 8'h02, 8'(LANES)}, 32'hffff_ffff, "ID after a write");
+    reg_expect(REG_ID, ID_WORD, 32'hffff_ffff, "ID after a write");
     reg_expect(REG_STATUS, 32'h0, 32'h7, "STATUS after a write");
-    unmapped = '{'h01c, 'h020, 'h104, 'h108, 'h814, 'hffc, 'h0fc};
+    unmapped = '{'h01c, 'h020, 'h104, 'h108, 'h118, 'h814, 'hffc, 'h0fc};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hffff_ffff);
       reg_expect(unmapped[i], 32'h0, 32'hffff_ffff, "unmapped address");
     end
+    reg_expect(REG_PICTURE, 32'h0, 32'hffff_ffff, "PICTURE after unmapped writes");
+    tb_bestla_ilp.u_seq.write_picture(1);
     reg_expect(REG_SIZE, 32'h0012_0005, SIZE_FIELDS, "SIZE after unmapped writes");
-    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE after unmapped writes");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, "IRQ_ENABLE after unmapped writes");
     reg_expect(REG_STATUS, 32'h0, 32'h7, "no picture from unmapped writes");
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS after unmapped writes");
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "IRQ_STATUS after unmapped writes");
     $display("[%0d ns] registers: reset values, strobes and unmapped addresses done", $time);
 
     // Refuse illegal sizes
@@ -140,16 +154,16 @@ module ilp_control_tests (
     reg_write(REG_IRQ_ENABLE, 32'h0);
     reg_write(REG_SIZE, 32'h0000_0000);
     reg_write(REG_CTRL, 32'h1);
-    reg_expect(REG_IRQ_STATUS, IRQ_SIZE_ERROR, 32'h7, "SIZE_ERROR masked");
+    reg_expect(REG_IRQ_STATUS, IRQ_SIZE_ERROR, IRQ_BITS, "SIZE_ERROR masked");
     expect_irq(1'b0, "SIZE_ERROR masked");
     reg_write(REG_IRQ_ENABLE, IRQ_SIZE_ERROR);
     expect_irq(1'b1, "SIZE_ERROR enabled later");
     reg_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_FRAME_ERROR);
     expect_irq(1'b0, "SIZE_ERROR disabled again");
     reg_write(REG_IRQ_STATUS, 32'h0);
-    reg_expect(REG_IRQ_STATUS, IRQ_SIZE_ERROR, 32'h7, "write of 0 clears nothing");
+    reg_expect(REG_IRQ_STATUS, IRQ_SIZE_ERROR, IRQ_BITS, "write of 0 clears nothing");
     reg_write(REG_IRQ_STATUS, IRQ_SIZE_ERROR);
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "SIZE_ERROR cleared");
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "SIZE_ERROR cleared");
     $display("[%0d ns] registers: SIZE_ERROR and irq masking done", $time);
 
     // Take responses late, then with the readies held high, and a write and a read at once
@@ -169,7 +183,7 @@ module ilp_control_tests (
       tb_bestla_ilp.u_axi.write(REG_SIZE, 32'h0005_0007, 4'hf, 0, ok);
       begin
         tb_bestla_ilp.u_axi.read(REG_ID, data, ok);
-        if (data !== {16'h494c, 8'h02, 8'(LANES)})
+        if (data !== ID_WORD)
           fail($sformatf("ID read beside a write: %08h", data));
       end
     join
@@ -199,27 +213,28 @@ module ilp_control_tests (
     reg_write(REG_SIZE + 2, 32'h0001_0001);
     reg_expect(REG_SIZE + 1, 32'h0001_0001, SIZE_FIELDS, "SIZE at an unaligned address");
     reg_write(REG_IRQ_ENABLE + 3, 32'h0000_0002);
-    reg_expect(REG_IRQ_ENABLE, 32'h2, 32'h7, "IRQ_ENABLE at an unaligned address");
+    reg_expect(REG_IRQ_ENABLE, 32'h2, IRQ_BITS, "IRQ_ENABLE at an unaligned address");
     tb_bestla_ilp.u_seq.reg_write_strobe(REG_CTRL, 32'hffff_ffff, 4'b1110);
     tb_bestla_ilp.u_seq.axi_cycles(10);
     reg_expect(REG_STATUS, 32'h0, 32'h7, "START without its byte strobe");
     reg_write(REG_SIZE, 32'h0);
     reg_write(REG_CTRL, 32'h1);
     tb_bestla_ilp.u_seq.reg_write_strobe(REG_IRQ_STATUS, 32'hffff_ffff, 4'b1110);
-    reg_expect(REG_IRQ_STATUS, IRQ_SIZE_ERROR, 32'h7, "clear without its byte strobe");
+    reg_expect(REG_IRQ_STATUS, IRQ_SIZE_ERROR, IRQ_BITS, "clear without its byte strobe");
     tb_bestla_ilp.u_seq.reg_write_strobe(REG_IRQ_STATUS, 32'hffff_ffff, 4'b0001);
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "clear with its byte strobe");
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "clear with its byte strobe");
     $display("[%0d ns] registers: AXI orders, response timing and strobes done", $time);
 
-    // Drop a START while busy; the size written meanwhile is for the next picture
+    // Drop a START while busy; the size and PICTURE written meanwhile are for the next picture
     reg_write(REG_IRQ_ENABLE, IRQ_DONE);
     p = add_picture(2, 1, run_seed, RES_PRED_RANDOM, REQUEST_FREE);
-    next = add_picture(1, 1, run_seed + 1, RES_PRED_RANDOM, REQUEST_FREE);
+    next = add_picture(1, 1, run_seed + 1, RES_PRED_ON, REQUEST_FREE, 0);
     tb_bestla_ilp.u_seq.start_picture(p, 0);
     while (tb_bestla_ilp.rec_position < p * 65536 + 2)
       @(posedge clk);
     reg_expect(REG_STATUS, STATUS_BUSY, 32'h7, "STATUS during a picture");
     reg_write(REG_SIZE, tb_bestla_ilp.u_seq.size_word(next));
+    tb_bestla_ilp.u_seq.write_picture(0);
     reg_write(REG_CTRL, 32'h1);
     tb_bestla_ilp.u_seq.wait_outputs(p);
     tb_bestla_ilp.u_seq.wait_idle("picture before the dropped START");
@@ -228,8 +243,18 @@ module ilp_control_tests (
     expect_irq(1'b0, "DONE cleared");
     tb_bestla_ilp.u_seq.axi_cycles(100);
     reg_expect(REG_STATUS, 32'h0, STATUS_BUSY, "START while busy dropped");
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "no DONE from a dropped START");
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "no DONE from a dropped START");
     tb_bestla_ilp.u_seq.run_picture(next);
+
+    // Set RES_PRED again in the middle of a picture started without it
+    p = add_picture(1, 2, run_seed + 3, RES_PRED_RANDOM, REQUEST_FREE, 0);
+    next = add_picture(2, 1, run_seed + 4, RES_PRED_ON, REQUEST_FREE, 1);
+    tb_bestla_ilp.u_seq.start_picture(p, 0);
+    wait_rec_mb(p, 1);
+    tb_bestla_ilp.u_seq.write_picture(1);
+    tb_bestla_ilp.u_seq.finish_picture(p);
+    tb_bestla_ilp.u_seq.run_picture(next);
+    $display("[%0d ns] registers: SIZE and PICTURE written during a picture done", $time);
 
     // Count beats with a wrong enh_last
     p = add_picture(1, 1, run_seed + 2, RES_PRED_RANDOM, REQUEST_FREE);
@@ -242,6 +267,28 @@ module ilp_control_tests (
     tb_bestla_ilp.u_seq.finish_picture_with(p, IRQ_DONE | IRQ_FRAME_ERROR);
     expect_irq(1'b0, "FRAME_ERROR cleared");
     $display("[%0d ns] registers: START while busy and FRAME_ERROR done", $time);
+
+    // Raise RES_PRED_ERROR from the first macroblock alone, masked, then enabled, then cleared
+    p = add_picture(1, 1, run_seed + 5, RES_PRED_FIRST_ON, REQUEST_FREE, 0);
+    reg_write(REG_IRQ_ENABLE, IRQ_BITS & ~IRQ_RES_PRED_ERROR);
+    tb_bestla_ilp.u_seq.start_picture(p, 0);
+    wait_rec_mb(p, 1);
+    reg_expect(REG_IRQ_STATUS, IRQ_RES_PRED_ERROR, IRQ_BITS, "RES_PRED_ERROR from the first macroblock");
+    expect_irq(1'b0, "RES_PRED_ERROR masked");
+    reg_write(REG_IRQ_ENABLE, IRQ_RES_PRED_ERROR);
+    expect_irq(1'b1, "RES_PRED_ERROR enabled");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    tb_bestla_ilp.u_seq.reg_write_strobe(REG_IRQ_STATUS, 32'hffff_ffff, 4'b1110);
+    reg_expect(REG_IRQ_STATUS, IRQ_RES_PRED_ERROR, IRQ_RES_PRED_ERROR, "RES_PRED_ERROR without a clear");
+    reg_write(REG_IRQ_STATUS, IRQ_RES_PRED_ERROR);
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_RES_PRED_ERROR, "RES_PRED_ERROR cleared");
+    expect_irq(1'b0, "RES_PRED_ERROR cleared");
+    tb_bestla_ilp.u_seq.finish_picture_with(p, IRQ_DONE);
+
+    // Leave RES_PRED_ERROR clear in a picture with residual prediction, whatever its flags
+    p = add_picture(1, 1, run_seed + 6, RES_PRED_ON, REQUEST_FREE, 1);
+    tb_bestla_ilp.u_seq.run_picture(p);
+    $display("[%0d ns] registers: RES_PRED_ERROR done", $time);
 
     // Clear DONE in the cycles around its event
     reg_write(REG_IRQ_ENABLE, IRQ_DONE);
@@ -274,7 +321,7 @@ module ilp_control_tests (
     restart_with(2, 1, run_seed + 32 + phase, next);
     tb_bestla_ilp.u_seq.core_reset(4, phase, offset_ns);
     reg_expect(REG_STATUS, 32'h0, STATUS_BUSY, "STATUS just after a core reset");
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "no DONE for a picture cut by a core reset");
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "no DONE for a picture cut by a core reset");
     tb_bestla_ilp.u_seq.run_picture(next);
   endtask
 
@@ -285,7 +332,7 @@ module ilp_control_tests (
     wait_rec_mb(p, 3);
     tb_bestla_ilp.u_seq.axi_reset(4, phase, offset_ns);
     reg_expect(REG_SIZE, 32'h0, SIZE_FIELDS, "SIZE just after a register reset");
-    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE after a register reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, "IRQ_ENABLE after a register reset");
     reg_expect(REG_STATUS, STATUS_BUSY, 32'h7, "picture still running after a register reset");
     tb_bestla_ilp.u_seq.finish_picture(p);
   endtask
@@ -355,10 +402,65 @@ module ilp_control_tests (
     if (tb_bestla_ilp.u_seq.picture_end_cycle <= entered)
       fail($sformatf("last output in core cycle %0d, before the register domain was in reset in %0d",
                      tb_bestla_ilp.u_seq.picture_end_cycle, entered));
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "DONE during a register reset dropped");
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "DONE during a register reset dropped");
     reg_expect(REG_STATUS, 32'h0, 32'h7, "STATUS after a picture ended in a register reset");
-    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_STATUS, IRQ_BITS);
     tb_bestla_ilp.u_seq.note_finished(p);
+  endtask
+
+  // A PICTURE write during a core reset is kept for the picture after it
+  task automatic picture_in_core_reset();
+    int p;
+    int next;
+    p = add_picture(2, 1, run_seed + 64, RES_PRED_RANDOM, REQUEST_FREE, 1);
+    tb_bestla_ilp.u_seq.start_picture(p, 0);
+    wait_rec_mb(p, 3);
+    next = add_picture(1, 2, run_seed + 65, RES_PRED_RANDOM, REQUEST_FREE, 0);
+    resume_picture = next;
+    base_released = next;
+    north_released = next;
+    tb_bestla_ilp.u_seq.assert_reset(1'b1, 1, period_ns / 4);
+    wait_in_reset(1'b1);
+    tb_bestla_ilp.u_seq.write_picture(0);
+    reg_expect(REG_PICTURE, 32'h0, 32'hffff_ffff, "PICTURE written during a core reset");
+    tb_bestla_ilp.u_seq.core_cycles(4);
+    tb_bestla_ilp.u_seq.release_reset(1'b1, period_ns / 4);
+    tb_bestla_ilp.u_seq.core_cycles(20);
+    reg_expect(REG_PICTURE, 32'h0, 32'hffff_ffff, "PICTURE after the core reset");
+    tb_bestla_ilp.u_seq.run_picture(next);
+  endtask
+
+  // A picture without residual prediction keeps its copy through a register reset, which returns
+  // PICTURE to 1 for the next picture
+  task automatic picture_in_axi_reset();
+    int p;
+    int next;
+    logic ok;
+    p = add_picture(2, 1, run_seed + 66, RES_PRED_ON, REQUEST_FREE, 0);
+    tb_bestla_ilp.u_seq.start_picture(p, 0);
+    wait_rec_mb(p, 3);
+    tb_bestla_ilp.u_seq.axi_reset(4, 1, period_ns / 4);
+    reg_expect(REG_PICTURE, PICTURE_RES_PRED, 32'hffff_ffff, "PICTURE after a register reset");
+    reg_expect(REG_STATUS, STATUS_BUSY, 32'h7, "picture without residual prediction after a register reset");
+    tb_bestla_ilp.u_seq.finish_picture(p);
+    next = add_picture(1, 1, run_seed + 67, RES_PRED_ON, REQUEST_FREE, 1);
+    tb_bestla_ilp.u_seq.run_picture(next);
+
+    // Cut a write of 0 with a register reset at each cycle of its transfer
+    for (int delay = 0; delay < 6; delay++) begin
+      tb_bestla_ilp.u_seq.write_picture(0);
+      fork
+        tb_bestla_ilp.u_axi.write(REG_PICTURE, 32'h0, 4'hf, delay % 3, ok);
+        begin
+          tb_bestla_ilp.u_seq.axi_cycles(delay);
+          tb_bestla_ilp.u_seq.axi_reset(4, -1, period_ns / 4);
+        end
+      join
+      tb_bestla_ilp.u_seq.axi_cycles(4);
+      reg_expect(REG_PICTURE, PICTURE_RES_PRED, 32'hffff_ffff, $sformatf("PICTURE after a register reset %0d cycles into a write", delay));
+    end
+    next = add_picture(2, 1, run_seed + 68, RES_PRED_RANDOM, REQUEST_FREE, 1);
+    tb_bestla_ilp.u_seq.run_picture(next);
   endtask
 
   // Reset one domain a given number of core cycles after the START write data is taken
@@ -420,7 +522,7 @@ module ilp_control_tests (
       fail($sformatf("IRQ_STATUS %08h after a reset at the end of a picture", status));
     $display("[%0d ns] resets: %s reset %0d cycles after the last output, DONE %s", $time,
              core_domain ? "core" : "register", delay, status[0] ? "kept" : "dropped");
-    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_STATUS, IRQ_BITS);
     tb_bestla_ilp.u_seq.note_finished(p);
   endtask
 
@@ -439,6 +541,12 @@ module ilp_control_tests (
     core_reset_long();
     axi_reset_over_done();
     $display("[%0d ns] resets: long resets done", $time);
+
+    // PICTURE through each reset
+    picture_in_core_reset();
+    picture_in_axi_reset();
+    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+    $display("[%0d ns] resets: PICTURE through core and register resets done", $time);
 
     // Every cycle of the START and DONE transfers between the clocks
     for (int delay = 0; delay < 6; delay++) begin
@@ -474,13 +582,201 @@ module ilp_control_tests (
     @(posedge clk);
   endtask
 
+  // Wait for the last outputs of a picture while bist_en is high, with BIST mode never shown beside BUSY
+  task automatic run_beside_bist(int p);
+    logic [31:0] status;
+    while (tb_bestla_ilp.rec_position < (p + 1) * 65536 || tb_bestla_ilp.answer_position < (p + 1) * 65536) begin
+      reg_read(REG_STATUS, status);
+      if ((status & (STATUS_BUSY | STATUS_BIST)) == (STATUS_BUSY | STATUS_BIST))
+        fail($sformatf("STATUS %08h: BIST mode entered while picture %0d runs", status, p));
+    end
+    tb_bestla_ilp.u_seq.finish_picture(p);
+  endtask
+
+  // bist_en raised during a picture takes effect at its end
+  task automatic bist_after_picture(int control);
+    int p;
+    p = add_picture(2, 1, run_seed + 1 + control, control != 0 ? RES_PRED_ON : RES_PRED_OFF, REQUEST_FREE,
+                    control);
+    tb_bestla_ilp.u_seq.start_picture(p, 0);
+    wait_rec_mb(p, 2);
+    tb_bestla_ilp.u_bist.set_enable(1'b1);
+    tb_bestla_ilp.u_seq.core_cycles(8);
+    reg_expect(REG_STATUS, STATUS_BUSY, 32'h7, "bist_en during a picture");
+    run_beside_bist(p);
+    bist_mode(1'b1);
+    tb_bestla_ilp.u_bist.write(5'b01000, 7 + control, 64'hdead_beef_0bad_f00d, '1);
+    tb_bestla_ilp.u_bist.read(5'b01000, 7 + control);
+    tb_bestla_ilp.u_bist.settle();
+    bist_mode(1'b0);
+  endtask
+
+  // Raise bist_en a given number of core cycles after a START write begins, its address and data
+  // sent together from an axi_clk edge. Either the picture starts and BIST mode waits for its end,
+  // or the START is dropped and BIST mode is entered.
+  task automatic start_beside_bist(int delay, int control);
+    int p;
+    logic ok;
+    logic started;
+    logic [31:0] status;
+    string outcome;
+    p = add_picture(1, 1, run_seed + 80 + delay, control != 0 ? RES_PRED_RANDOM : RES_PRED_OFF, REQUEST_FREE,
+                    control);
+    reg_write(REG_SIZE, tb_bestla_ilp.u_seq.size_word(p));
+    if (picture_register != control)
+      tb_bestla_ilp.u_seq.write_picture(control);
+    start_written = p;
+    north_released = p;
+    base_released = p;
+    @(posedge tb_bestla_ilp.axi_clk);
+    fork
+      tb_bestla_ilp.u_axi.write(REG_CTRL, 32'h1, 4'hf, 0, ok);
+      begin
+        tb_bestla_ilp.u_seq.core_cycles(delay);
+        tb_bestla_ilp.u_bist.set_enable(1'b1);
+      end
+    join
+    tb_bestla_ilp.u_seq.core_cycles(8);
+    reg_read(REG_STATUS, status);
+    started = (status & STATUS_BUSY) != 0;
+    if (started) begin
+      run_beside_bist(p);
+      bist_mode(1'b1);
+    end else begin
+      if ((status & STATUS_BIST) == 0)
+        fail($sformatf("STATUS %08h: neither the picture nor BIST mode started", status));
+      reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "no event from a START dropped for BIST");
+    end
+    bist_mode(1'b0);
+    if (!started) begin
+      reg_write(REG_CTRL, 32'h1);
+      tb_bestla_ilp.u_seq.finish_picture(p);
+    end
+    outcome = started ? "ran first" : "started after BIST";
+    $display("[%0d ns] bist: bist_en %0d cycles after the START write began, picture %s", $time, delay, outcome);
+  endtask
+
+  // Test mode
+
+  // Test mode hands both resets to their pins, so each domain is in reset from the first edge after
+  // its pin falls and the register slave answers from the first edges after its pin rises
+  task automatic test_mode_resets();
+    int waited;
+    logic seen;
+
+    // Core domain
+    waited = 0;
+    while (tb_bestla_ilp.base_res_ready !== 1'b1 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (tb_bestla_ilp.base_res_ready !== 1'b1)
+      fail("base_res_ready never high before the core reset in test mode");
+    resume_picture = picture_count;
+    tb_bestla_ilp.u_seq.assert_reset(1'b1, -1, period_ns / 4);
+    @(posedge clk);
+    #(skew_ns);
+    if ({tb_bestla_ilp.base_res_ready, tb_bestla_ilp.base_mv_ready, tb_bestla_ilp.enh_ready} !== 3'b000)
+      fail("core readies high one edge after rst_n fell in test mode");
+    tb_bestla_ilp.u_seq.core_cycles(4);
+    tb_bestla_ilp.u_seq.release_reset(1'b1, period_ns / 4);
+    tb_bestla_ilp.u_seq.core_cycles(10);
+
+    // Register domain, pulled low in a cycle whose closing edge would raise the idle readies
+    @(posedge tb_bestla_ilp.axi_clk);
+    #(skew_ns);
+    if (tb_bestla_ilp.s_axi_awready === 1'b1) begin
+      @(posedge tb_bestla_ilp.axi_clk);
+      #(skew_ns);
+    end
+    tb_bestla_ilp.u_seq.assert_reset(1'b0, -1, 0.0);
+    @(posedge tb_bestla_ilp.axi_clk);
+    #(skew_ns);
+    if ({tb_bestla_ilp.s_axi_awready, tb_bestla_ilp.s_axi_wready, tb_bestla_ilp.s_axi_arready} !== 3'b000)
+      fail("AXI readies high one edge after axi_rst_n fell in test mode");
+    tb_bestla_ilp.u_seq.axi_cycles(4);
+    tb_bestla_ilp.u_seq.release_reset(1'b0, period_ns / 4);
+    seen = 1'b0;
+    repeat (2) begin
+      @(posedge tb_bestla_ilp.axi_clk);
+      #(skew_ns);
+      if (tb_bestla_ilp.s_axi_awready === 1'b1)
+        seen = 1'b1;
+    end
+    if (!seen)
+      fail("AWREADY not high within two axi_clk edges after axi_rst_n rose in test mode");
+    tb_bestla_ilp.u_seq.axi_cycles(4);
+    $display("[%0d ns] bist: resets in test mode done", $time);
+  endtask
+
+  // Run the even row of a picture in test mode and cut it with a core reset. The stage serves that
+  // row, while the line-buffer writes that test mode blocks show only in the BIST read-back.
+  task automatic test_mode_picture(int control);
+    int p;
+    p = add_picture(2, 1, run_seed + 90 + control, control != 0 ? RES_PRED_ON : RES_PRED_OFF, REQUEST_FREE,
+                    control);
+    stream_mb_limit = 4;
+    tb_bestla_ilp.u_seq.start_picture(p, 0);
+    while (tb_bestla_ilp.rec_position < p * 65536 + 4 || tb_bestla_ilp.answer_position < p * 65536 + 4 ||
+           tb_bestla_ilp.u_base_res.position < (p + 1) * 65536 ||
+           tb_bestla_ilp.u_base_mv.position < (p + 1) * 65536)
+      @(posedge clk);
+    tb_bestla_ilp.u_seq.core_cycles(20);
+    resume_picture = picture_count;
+    tb_bestla_ilp.u_seq.core_reset(4, -1, period_ns / 4);
+    stream_mb_limit = -1;
+    reg_expect(REG_STATUS, 32'h0, STATUS_BUSY, "picture cut by a core reset in test mode");
+    $display("[%0d ns] bist: even row of picture %0d (RES_PRED %0d) in test mode done", $time, p, control);
+  endtask
+
+  // Test mode holds every macro enable at 0: neither a picture nor the BIST port changes the
+  // contents written before it
+  task automatic test_mode();
+    localparam int WORDS = 16;
+    bist_mode(1'b1);
+    for (int m = 0; m < 5; m++)
+      for (int a = 0; a < WORDS; a++)
+        tb_bestla_ilp.u_bist.write(5'(1 << m), a, pattern(m + 8, a), '1);
+    tb_bestla_ilp.u_bist.settle();
+    bist_mode(1'b0);
+
+    tb_bestla_ilp.u_seq.enter_test_mode();
+    test_mode_resets();
+    test_mode_picture(1);
+    test_mode_picture(0);
+
+    // Write through the BIST port, which test mode keeps from the macros
+    tb_bestla_ilp.u_bist.macros_held = 1'b1;
+    tb_bestla_ilp.u_bist.set_enable(1'b1);
+    tb_bestla_ilp.u_seq.core_cycles(8);
+    @(posedge clk);
+    for (int a = 0; a < WORDS; a++)
+      tb_bestla_ilp.u_bist.write(5'b11111, a, ~pattern(a % 5 + 8, a), '1);
+    tb_bestla_ilp.u_bist.pause(4);
+    tb_bestla_ilp.u_bist.set_enable(1'b0);
+    tb_bestla_ilp.u_seq.core_cycles(8);
+    tb_bestla_ilp.u_bist.macros_held = 1'b0;
+    tb_bestla_ilp.u_seq.leave_test_mode();
+    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+
+    // Read the words back in functional mode
+    bist_mode(1'b1);
+    for (int m = 0; m < 5; m++)
+      for (int a = 0; a < WORDS; a++)
+        tb_bestla_ilp.u_bist.read(5'(1 << m), a);
+    tb_bestla_ilp.u_bist.settle();
+    bist_mode(1'b0);
+    $display("[%0d ns] bist: macro contents kept through test mode", $time);
+  endtask
+
   task automatic bist();
     int p;
     int checked;
     logic [31:0] mask_word;
     reg_write(REG_IRQ_ENABLE, IRQ_DONE);
 
-    // Walk every word of every macro, then read them all back
+    // Walk every word of every macro, then read them all back, with PICTURE at 0
+    tb_bestla_ilp.u_seq.write_picture(0);
     bist_mode(1'b1);
     for (int m = 0; m < 5; m++)
       for (int a = 0; a < 512; a++)
@@ -511,33 +807,36 @@ module ilp_control_tests (
       fail($sformatf("%0d BIST reads checked, expected %0d", checked, 5 * 512 + 32 + 5));
     bist_mode(1'b0);
 
-    // A picture after BIST
+    // Pictures after BIST, without and with residual prediction
+    p = add_picture(2, 1, run_seed + 3, RES_PRED_OFF, REQUEST_FREE, 0);
+    tb_bestla_ilp.u_seq.run_picture(p);
     p = add_picture(2, 2, run_seed, RES_PRED_RANDOM, REQUEST_FREE);
     tb_bestla_ilp.u_seq.run_picture(p);
 
     // bist_en raised during a picture takes effect at its end
-    p = add_picture(2, 1, run_seed + 1, RES_PRED_ON, REQUEST_FREE);
-    tb_bestla_ilp.u_seq.start_picture(p, 0);
-    while (tb_bestla_ilp.rec_position < p * 65536 + 2)
-      @(posedge clk);
-    tb_bestla_ilp.u_bist.set_enable(1'b1);
-    tb_bestla_ilp.u_seq.core_cycles(8);
-    reg_expect(REG_STATUS, STATUS_BUSY, 32'h7, "bist_en during a picture");
-    tb_bestla_ilp.u_seq.finish_picture(p);
-    bist_mode(1'b1);
-    tb_bestla_ilp.u_bist.write(5'b01000, 7, 64'hdead_beef_0bad_f00d, '1);
-    tb_bestla_ilp.u_bist.read(5'b01000, 7);
-    tb_bestla_ilp.u_bist.settle();
+    bist_after_picture(1);
+    bist_after_picture(0);
+    $display("[%0d ns] bist: bist_en during pictures done", $time);
 
     // A START is refused while bist_en is high
+    bist_mode(1'b1);
     p = add_picture(1, 1, run_seed + 2, RES_PRED_RANDOM, REQUEST_FREE);
     tb_bestla_ilp.u_seq.start_picture(p, 0);
     tb_bestla_ilp.u_seq.axi_cycles(30);
     reg_expect(REG_STATUS, STATUS_BIST, 32'h7, "START in BIST mode refused");
-    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7, "no event from a refused START");
+    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "no event from a refused START");
     bist_mode(1'b0);
     reg_write(REG_CTRL, 32'h1);
     tb_bestla_ilp.u_seq.finish_picture(p);
+
+    // bist_en rising at every cycle around the start of a picture
+    for (int delay = 0; delay < 12; delay++)
+      start_beside_bist(delay, delay % 2);
+    $display("[%0d ns] bist: START beside bist_en done", $time);
+
+    test_mode();
+    p = add_picture(2, 2, run_seed + 4, RES_PRED_RANDOM, REQUEST_FREE);
+    tb_bestla_ilp.u_seq.run_picture(p);
   endtask
 
 endmodule
