@@ -225,7 +225,7 @@ module ilp_control_tests (
     reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_BITS, "clear with its byte strobe");
     $display("[%0d ns] registers: AXI orders, response timing and strobes done", $time);
 
-    // Drop a START while busy; the size and PICTURE written meanwhile are for the next picture
+    // Drop a START while busy, and keep the size and PICTURE written meanwhile for the next picture
     reg_write(REG_IRQ_ENABLE, IRQ_DONE);
     p = add_picture(2, 1, run_seed, RES_PRED_RANDOM, REQUEST_FREE);
     next = add_picture(1, 1, run_seed + 1, RES_PRED_ON, REQUEST_FREE, 0);
@@ -729,8 +729,8 @@ module ilp_control_tests (
     $display("[%0d ns] bist: even row of picture %0d (RES_PRED %0d) in test mode done", $time, p, control);
   endtask
 
-  // Test mode holds every macro enable at 0: neither a picture nor the BIST port changes the
-  // contents written before it
+  // Check that neither a picture nor the BIST port changes the macros in test mode, which holds
+  // every macro enable at 0
   task automatic test_mode();
     localparam int WORDS = 16;
     bist_mode(1'b1);
