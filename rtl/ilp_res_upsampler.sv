@@ -426,10 +426,14 @@ module ilp_res_upsampler #(
 
   // Clock the row selects only for a beat that may use residual prediction.
   // The enable is set at the pop, when a first beat's flag is not known yet.
+  // This gate and the two of the beat data hang from the root clock, since
+  // below the unit gate their branches, spread over the block buffer, came
+  // 0.4 ns later than the rest of the tree. Their enables are low while no
+  // picture runs.
   assign mb_pred_next = (fifo_rd_valid & capture_first) ? rd_uses_base : mb_pred;
 
   ilp_clock_gate u_select_gate (
-    .clk         (control_clk),
+    .clk         (clk),
     .enable      (select_open),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
@@ -462,7 +466,7 @@ module ilp_res_upsampler #(
 
   // Hold the north beat data along the pipeline
   ilp_clock_gate u_s1_gate (
-    .clk         (control_clk),
+    .clk         (clk),
     .enable      (fifo_rd_valid),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
@@ -473,7 +477,7 @@ module ilp_res_upsampler #(
   end
 
   ilp_clock_gate u_beat_gate (
-    .clk         (control_clk),
+    .clk         (clk),
     .enable      (pipe_en),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
