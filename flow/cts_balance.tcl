@@ -288,7 +288,7 @@ proc balance {net gated} {
 
 # Pad both clocks into a window below the latest sink in three rounds, since each chain's real delay
 # is known only once its parasitics are estimated. The window of 0.25 ns and the SRAM lead leave
-# about 0.15 ns of the 0.6 ns skew limit for the change to routed wire. axi_clk is brought into the
+# about 0.25 ns of the 0.6 ns skew limit for the change to routed wire. axi_clk is brought into the
 # same window, so that paths between the clocks see no more skew than paths within core_clk.
 set ::tolerance 0.06
 set ::window 0.25
@@ -301,13 +301,14 @@ foreach round {1 2 3} {
     dict set ::arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
 
-  # Count each SRAM clock pin late by 0.2 ns, so that it is padded to lead the window's early registers
-  # by about that much (the specification allows 0.3 ns ahead of the capture register). That helps the
-  # read path and the macro's 0.91 ns hold time at its inputs. The pins are found by master, because
-  # the macros' flat names hold no hierarchy for a pattern such as */u_macro/* to match.
+  # Count each SRAM clock pin late by the lead less half the window, so that it is padded to about
+  # 0.2 ns ahead of the middle of the registers' window. That helps the read path and the macro's
+  # 0.91 ns hold time at its inputs. Counted by the full lead, the pins ended 0.3 to 0.4 ns ahead of
+  # some capture registers (the specification allows 0.3 ns) and set the routed skew. The pins are
+  # found by master, because the macros' flat names hold no hierarchy for */u_macro/* to match.
   set macros [get_cells -quiet -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
   foreach pin [get_pins -quiet -filter "name == A_CLK || name == A_BIST_CLK" -of_objects $macros] {
-    dict set ::arrival [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $::macro_lead}]
+    dict set ::arrival [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $::macro_lead - $::window / 2}]
   }
   if {$round == 1} {
     set ::target [tcl::mathfunc::max {*}[dict values $::arrival]]
