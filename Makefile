@@ -31,8 +31,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/prepare_netlist.tcl flow/
 	flow/io_pins.tcl flow/core_grid.tcl flow/macros.tcl flow/capture_registers.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_floorplan.tcl flow/check_constraints.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/check_place.tcl flow/check_constraints.tcl
 CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts.tcl flow/cts_balance.tcl flow/post_cts.tcl
-ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk
-ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/eco.tcl $(SDC)
+ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/global_route.tcl
+ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/global_route.tcl flow/eco.tcl $(SDC)
 FINAL_INPUTS = $(STAMPS)/eco flow/config.mk
 
 # Run a stage unless the hash of its inputs matches its stamp: $(1) stage, $(2) inputs, $(3) ORFS targets
