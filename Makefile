@@ -23,7 +23,8 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_J
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD) NUM_CORES=$(NUM_CORES) \
-	VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL))" SDC_FILE=$(ROOT)/$(SDC) BESTLA_SDC=$(ROOT)/$(SDC)
+	VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL))" SDC_FILE=$(ROOT)/$(SDC) BESTLA_SDC=$(ROOT)/$(SDC) \
+	PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/global_route.tcl
 
 # Inputs of each stage, by content; the RTL list comes from the design description, whose other entries do not count
 SYNTH_INPUTS = $(RTL) $(SDC) flow/config.mk flow/strict_sdc.tcl
