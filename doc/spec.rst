@@ -177,6 +177,75 @@ Each unit has a coarse clock gate near the root of the tree, so that an idle blo
 
 Full load is the workload: back-to-back macroblocks with residual prediction and a motion request in every macroblock. Partial load is the same traffic with ``enh_res_pred`` at 0 in every macroblock and PICTURE.RES_PRED at 0, while the base source still offers every residual block, so that the saving is the block's own. Partial load with RES_PRED at 1 (the per-macroblock savings alone) is reported too, without a bound. Idle is both clocks running with no traffic, after configuration. The targets are idle standard-cell power at most 15 % of full-load standard-cell power, and partial-load power at most 55 % of full-load power, all from the final netlist with extracted parasitics, at the typical corner and with the testbench's activity.
 
+Power
+~~~~~
+
+The table gives the measured power of the run 011 layout (commit e7d8338) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``). The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 54.4 % of full load against the limit of 55 %. Idle standard-cell power is 16.0 % of full load against 15 %, a miss that ``signoff/pending`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Clock network
+     - Registers
+     - Combinational logic
+     - SRAMs (estimate)
+     - Leakage
+     - Total
+     - Of full load
+     - Pins annotated
+   * - Full load
+     - typ_1p20V_25C
+     - 4.150
+     - 7.970
+     - 2.146
+     - 0.132
+     - 0.017
+     - 14.415
+     - 100.0 %
+     - 100.00 %
+   * - Idle
+     - typ_1p20V_25C
+     - 1.453
+     - 0.812
+     - 0.006
+     - 0.000
+     - 0.016
+     - 2.288
+     - 15.9 %
+     - 100.00 %
+   * - Partial load, residual prediction control off
+     - typ_1p20V_25C
+     - 2.649
+     - 4.094
+     - 1.067
+     - 0.009
+     - 0.017
+     - 7.836
+     - 54.4 %
+     - 100.00 %
+   * - Partial load, residual prediction control on
+     - typ_1p20V_25C
+     - 3.366
+     - 5.548
+     - 1.262
+     - 0.121
+     - 0.017
+     - 10.314
+     - 71.6 %
+     - 100.00 %
+   * - Full load
+     - slow_1p08V_125C
+     - 3.421
+     - 6.817
+     - 1.755
+     - 0.099
+     - 0.079
+     - 12.170
+     - 84.4 %
+     - 100.00 %
+
 Timing
 ~~~~~~
 
@@ -223,7 +292,7 @@ Clock structure
 
 ``clk`` and ``axi_clk`` enter in the middle of the south edge. A trunk runs to the core centre, where the unit gates sit, and balanced branches reach every flop and SRAM clock pin. Insertion delay is at most 2.7 ns at the slow corner on both clocks, with skew within 0.6 ns, because the chip balances this block against its neighbours on the same tree. The far corners lie about 1,040 + 1,480 = 2,520 um (Manhattan) from the clock entry, so the tree is budgeted level by level: a placed spine of strong buffers with hops of 400 to 500 um (about 1.3 ns), at most two gates on any path and only one beyond 1.6 mm from the entry, and about 0.4 ns of leaf buffering. With the port buffer and the gates that comes to about 2.5 ns with the 5 % late derate. The derated insertion is estimated from placed positions before the tree is built, and the structure is changed if it exceeds 2.5 ns (review finding R9). An SRAM clock pin may lead its capture register by up to 0.3 ns to help the read path. The tree is balanced so that each SRAM clock pin leads the registers by about 0.2 ns, which also eases the macro's hold time of 0.91 ns at its inputs (run 006 missed hold there by 0.235 ns with the SRAM clock 0.37 ns late).
 
-Clock power is paid in every load, and at run 009 it was half of full-load power (9.61 of 20.00 mW) and most of idle power, because every tree buffer was a buf_16 and the balance padding sat above the first-level gates. The tree is therefore built as follows. Each lower gate is placed at the centroid of its sinks and fed from a buffer beside its parent gate, and the tree builder gets only nets of registers and SRAM pins. Every clock buffer is then sized by its load, from buf_1 to buf_16, for at most 0.15 ns of slew at the slow corner on leaf nets, 0.1 ns inside gated branches and 0.08 ns on the trunk. Early branches are padded into a window 0.25 ns below the latest sink, never above a first-level gate, so that padding toggles only while its gate is open. The ungated registers have a branch of their own with small buffers.
+Clock power is paid in every load, and at run 009 it was half of full-load power (9.61 of 20.00 mW) and most of idle power, because every tree buffer was a buf_16 and the balance padding sat above the first-level gates. The tree is therefore built as follows. Each lower gate is placed at the centroid of its sinks and fed from a buffer beside its parent gate, and the tree builder gets only nets of registers and SRAM pins. Every clock buffer is then sized by its load, from buf_1 to buf_16, for at most 0.15 ns of slew at the slow corner on leaf nets, 0.1 ns inside gated branches and 0.08 ns on the trunk. Early branches are padded into a window 0.25 ns below the latest sink, never above a first-level gate, so that padding toggles only while its gate is open. The ungated registers have a branch of their own with small buffers. A gate whose registers spread over a wide area hangs from the root clock rather than below its unit gate (the row-select, stage-1 and beat-data gates of the upsampler), because below the unit gate such a branch came in 0.5 ns later than the estimate (run 011).
 
 Timing closure
 ~~~~~~~~~~~~~~
