@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and the plan. A second review of the plan added four cases (S1 to S4). The per-picture residual prediction control was reviewed from its specification before its RTL, by an engineer who had no part in it (P1 to P12). Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it. Run names are those of ``design.json``, and flow runs are recorded in ``runs/``.
+The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and the plan. A second review of the plan added four cases (S1 to S4). The per-picture residual prediction control was reviewed from its specification before its RTL, by an engineer who had no part in it (P1 to P12). Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it. Run names are those of ``design.json`` (a run may hold several tests, such as ``motion,late``), and flow runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +16,12 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - Odd-row requests n to n+3 in four consecutive cycles each need four LBM reads, so answer n+3 would come 14 cycles after its request.
      - serious
      - Prefetch buffer of two macroblocks, ``mv_req_ready`` only when the requested entries are in it, prefetch reads win on LBM, answer time fixed at 4 cycles from acceptance.
-     - ``motion``
+     - ``motion,late``
    * - R2
      - Staging one base macroblock ties motion to north beats, so a requester two macroblocks ahead of the north stream deadlocks.
      - serious
      - Stage of two base macroblocks, motion path separate from the residual path, independent base ports.
-     - ``motion``
+     - ``motion,late``
    * - R3
      - In a picture one base macroblock wide an odd-row read overtakes the write of its own slot and returns the previous row.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - Motion slots released by the north-stream position let a lagging requester read the next base row, and a requester running ahead read the previous one.
      - serious
      - Motion slots are released when the prefetch has read their second macroblock.
-     - ``late``
+     - ``motion,late``
    * - S2
      - The reset synchronizer delays only release, so a reset asserted just before an edge violates the setup of synchronously reset crossing registers.
      - serious
@@ -91,7 +91,7 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - Clearing the input FIFOs at a picture boundary discards a base block that the source sent early.
      - serious
      - The FIFOs keep early beats, nothing is taken for a picture before its start, and only a core reset empties them.
-     - ``late``
+     - ``motion,late``
    * - P1
      - The rule for the drop mark, read literally, leaves the mark high one cycle after the last block that it should drop, so the next picture's first block is discarded and every later picture is shifted by a block.
      - serious
@@ -106,12 +106,12 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - A base source that stops short leaves BUSY high with every output delivered, and nothing says so.
      - serious
      - The interface states that such a picture does not end, that START is dropped and BIST not entered until the last block arrives or the core is reset, and that a core reset ends it without DONE.
-     - not yet covered by a testbench run
+     - ``paced`` (the last base block held back: BUSY high, START dropped, BIST waits, DONE within 8 cycles of the block; a short picture ended only by core reset)
    * - P4
      - RES_PRED_ERROR as a one-cycle event is missed by axi_clk half the time.
      - serious
      - The event is stretched to two core cycles like DONE and FRAME_ERROR, and the specification lists it with them.
-     - ``tb_ilp_axi_regs`` (bit 3 of IRQ_STATUS); not yet covered by a testbench run on the block
+     - ``idle``, ``registers`` (RES_PRED_ERROR set, masked, enabled and cleared mid-picture); ``tb_ilp_axi_regs``
    * - P5
      - The texts disagree on what is stored and which gates stay shut in a picture without residual prediction.
      - minor
@@ -121,7 +121,7 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - ``base_res_ready`` "can stay high" gives no rule a testbench can check.
      - minor
      - The interface gives the rule: high within 8 core cycles of the start until the picture's last block has been transferred.
-     - not yet covered by a testbench assertion
+     - testbench check of ``base_res_ready`` from 8 cycles after the start to the last block, in every picture without residual prediction
    * - P7
      - The reset paragraphs name only the size and DONE.
      - minor
@@ -131,7 +131,7 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - RES_PRED_ERROR has no first-beat rule and no order against DONE.
      - minor
      - The first beat is the block's own count, and the bit is set when that beat leaves the north FIFO, always before DONE. No latency bound is given, since it depends on the fill of the north FIFO.
-     - not yet covered by a testbench run
+     - ``registers`` (bit set by a first beat with ``enh_res_pred`` at 1, before DONE)
    * - P9
      - The base input rules still say that the residual port stalls in odd rows and that early blocks are used by the next picture.
      - minor
@@ -145,8 +145,8 @@ The plan was reviewed before any design work by engineers who had no part in it 
    * - P11
      - The testbench and model cannot see the change as they stood.
      - minor
-     - ID version, PICTURE and the partial-load runs follow the register map; the model's control field and the switch cases are the remaining testbench work.
-     - ``registers``, ``partial``, ``partial_on``
+     - The model carries each picture's control, and the testbench writes PICTURE only when it differs, so a lost write or a wrong reset value shows in the output.
+     - the model's per-picture control; ``registers``, ``resets``, ``width``, ``motion,late`` (control switched between pictures of different sizes with the base source a picture ahead)
    * - P12
      - The power measurement was not fully defined.
      - minor
