@@ -116,3 +116,23 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0 routing violations
      - 1,094,227 (placed)
      - ``010-residual-control-route.rst``
+   * - 011
+     - e7d8338
+     - clock tree sized by load, ECO, GDS; complete sign-off
+     - +0.515 (sign-off)
+     - 0
+     - -0.010 (sign-off, fast, 2 scan endpoints)
+     - 0
+     - 0 markers
+     - 1,180,480 (sign-off)
+     - ``011-clock-tree-by-load.rst``
+   * - 012
+     - 9bfeb46
+     - wide gates from the root clock, ECO, GDS; sign-off but DRC
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - not judged
+     - 
+     - ``012-gates-from-root.rst``
