@@ -129,9 +129,9 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
    * - 012
      - 9bfeb46
      - wide gates from the root clock, ECO, GDS; sign-off but DRC
-     - met (sign-off)
+     - +0.341 (sign-off)
      - 0
-     - met (sign-off)
+     - +0.007 (sign-off, fast)
      - 0
      - not judged
      - 
