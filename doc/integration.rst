@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 009 layout (``runs/009-eco-placement-estimates.rst``), which is not signed off, and they will change with the final layout.
+``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 012 layout (``runs/012-gates-from-root.rst``), which is not signed off: its DRC was not judged and one clock pin is over its slew limit at the typical corner.
 
 Hand-off views
 --------------
@@ -105,19 +105,16 @@ Drive ``clk`` (SDC ``core_clk``, 8.333 ns) and ``axi_clk`` (16.666 ns) from one 
    :header-rows: 1
 
    * - Clock
-     - Insertion at the slow corner, late (run 009)
-     - Skew (run 009)
-     - In the slow timing view (min to max clock tree path)
+     - Insertion at the slow corner, late (run 012)
+     - Skew (run 012)
    * - ``core_clk``
-     - 2.254 to 2.701 ns
-     - 0.447 ns
-     - 2.119 to 2.664 ns
+     - 2.040 to 2.498 ns
+     - 0.458 ns
    * - ``axi_clk``
-     - 2.416 to 2.424 ns
-     - 0.008 ns
-     - 2.276 to 2.319 ns
+     - 2.080 to 2.186 ns
+     - 0.107 ns
 
-The run 009 figures are the late arrivals at every flop and SRAM clock pin, with the 5 % late derate on clock cells and wires, from ``scripts/own/clock_tree.tcl``. ``core_clk`` is 1 ps over its limit on that layout. The timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, at their own corner, so a clock tree tool that reads them can balance the block against your registers.
+The figures are the late arrivals at every flop and SRAM clock pin, with the 5 % late derate on clock cells and wires, from ``scripts/own/clock_tree.tcl``. The timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, at their own corner, so a clock tree tool that reads them can balance the block against your registers.
 
 Both resets are active low and asynchronous, and each is synchronized inside the block in its own domain. Hold each low for at least four cycles of its own clock (33.3 ns for ``rst_n``, 66.7 ns for ``axi_rst_n``). The two may overlap in any way. Their wires at the top need no timing beyond the bound of 8.333 ns that the SDC sets from each reset pin.
 
@@ -161,12 +158,12 @@ Driver sequence
 A picture is run by the driver over the AXI4-Lite port, and the sources stream its data on the base and north ports:
 
 1. Write SIZE with the base picture's WIDTH and HEIGHT in macroblocks.
-2. Program the picture's residual prediction control (``doc/interface.rst``, Register interface).
-3. Enable the DONE interrupt in IRQ_ENABLE, and FRAME_ERROR and SIZE_ERROR if you want them.
+2. Write PICTURE.RES_PRED: 0 when no enhancement slice of the picture can use residual prediction (its adaptive and default residual prediction flags are 0), else 1 (``doc/interface.rst``, Residual prediction control). The base source still sends every residual block of a picture with RES_PRED at 0.
+3. Enable the DONE interrupt in IRQ_ENABLE, and FRAME_ERROR, SIZE_ERROR and RES_PRED_ERROR if you want them.
 4. Write START to CTRL. STATUS.BUSY reads 1 from one ``axi_clk`` cycle after the write.
 5. Wait for DONE, by ``irq`` or by reading IRQ_STATUS, then clear it by writing 1 to it.
 
-A START with an illegal size sets SIZE_ERROR and starts nothing. A START while the core is busy, in reset or in BIST mode is dropped. The size is copied at START, so a later SIZE write affects only the next picture.
+A START with an illegal size sets SIZE_ERROR and starts nothing. A START while the core is busy, in reset or in BIST mode is dropped. The size and PICTURE.RES_PRED are copied at START, so a later write affects only the next picture. A register-domain reset returns RES_PRED to 1.
 
 SRAM BIST
 ---------
@@ -190,15 +187,15 @@ Scan is full, with eight chains. In scan shift both clock ports carry the 25 MHz
 
    * - Chain
      - Domain
-     - Length (run 009)
-   * - 0 to 5
+     - Length (run 012)
+   * - 0, 1, 3, 5
      - ``core_clk``
-     - 1,641 each
-   * - 6
+     - 1,655 each
+   * - 2, 4, 6
      - ``core_clk``
-     - 1,642
+     - 1,656 each
    * - 7
      - ``axi_clk``
-     - 91
+     - 94
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. To leave scan test, hold both resets low while ``test_mode`` falls, because scan leaves arbitrary values in every register, the SRAMs' BIST enables included.
