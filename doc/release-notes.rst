@@ -1,7 +1,7 @@
-Release notes, Bestla-ILP 1.0 (draft)
-=====================================
+Release notes, Bestla-ILP 1.0 (not released)
+============================================
 
-Bestla-ILP 1.0 is the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. This draft describes the run 009 layout (commit 49fa528), which is not signed off. Its figures will be replaced by those of the final run.
+Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because the sign-off command does not pass on the latest layout (run 012, flow inputs of commit 9bfeb46). These notes describe that layout and what stands between it and the release.
 
 Delivered
 ---------
@@ -23,14 +23,14 @@ The tests are the self-checking testbench with its reference model (12 runs), th
 Figures
 -------
 
-Every figure comes from run 009 unless the table names another run.
+Every figure comes from run 012 unless the table names another run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run 009
+     - Measured
      - Source
    * - Cycles per enhancement macroblock
      - at most 245
@@ -42,57 +42,56 @@ Every figure comes from run 009 unless the table names another run.
      - sign-off bench
    * - Setup slack, slow corner
      - at least 0
-     - -0.093 ns at 2 endpoints
+     - +0.341 ns
      - sign-off slack
    * - Hold slack, every corner and mode
      - at least 0
-     - +0.001 ns
+     - +0.007 ns
      - sign-off slack
    * - ``core_clk`` insertion and skew, slow corner
      - 2.7 ns, 0.6 ns
-     - 2.254 to 2.701 ns, 0.447 ns
+     - 2.040 to 2.498 ns, 0.458 ns
      - ``scripts/own/clock_tree.tcl``
    * - ``axi_clk`` insertion and skew, slow corner
      - 2.7 ns, 0.6 ns
-     - 2.416 to 2.424 ns, 0.008 ns
+     - 2.080 to 2.186 ns, 0.107 ns
      - ``scripts/own/clock_tree.tcl``
+   * - Clock pin slew, typical corner
+     - 150 ps
+     - 204.59 ps at 1 of 11,682 pins
+     - sign-off clocks
    * - Static drop, VDD and VSS
      - 3 % each
-     - 0.10 % and 0.11 %
+     - 0.09 % each
      - sign-off ir
    * - Full-load power, typical corner
      - reported
-     - 20.000 mW
+     - 14.415 mW (run 011)
      - ``make power``
    * - Full-load power, slow corner
      - reported
-     - 16.617 mW
+     - 12.170 mW (run 011)
      - ``make power``
+   * - Partial-load power (control off)
+     - at most 55 % of full load
+     - 54.36 % (run 011)
+     - ``scripts/own/power_ratio.sh``
    * - Idle standard-cell power
      - at most 15 % of full load
-     - 15.13 %
+     - 16.01 % (run 011)
      - ``scripts/own/power_ratio.sh``
-   * - Partial-load power
-     - at most 55 % of full load
-     - 82.47 %
-     - ``scripts/own/power_ratio.sh``
-   * - Port budgets in the views
-     - met
-     - met at the slow and fast corners
-     - ``make views-check``
    * - DRC
      - no marker
-     - no marker on run 008, run 009 not judged
+     - no marker on run 011, run 012 not judged
      - sign-off drc
 
 Not signed off
 --------------
 
-The sign-off command does not pass on run 009, and these items stand open in ``signoff/pending``:
+These items stand open in ``signoff/pending``:
 
-- Setup misses by 0.093 ns on one select path in the upsampler, whose long routed nets are slower than any estimate the repair works from. The fix is structural.
-- The ``core_clk`` insertion is 2.701 ns against 2.7 ns.
-- Idle power is 15.13 % of full load against 15 %, and partial-load power 82.47 % against 55 %. The clock network takes 2.13 of the 3.01 mW at idle, and falls only from 9.57 to 8.11 mW from full to partial load.
-- DRC had not finished on the run 009 layout.
+- One clock pin of a residual stage word is over the 150 ps slew limit at the typical corner (204.59 ps).
+- Idle power is 16.01 % of full load against 15 %. The clock tree sized by load cut idle power by a quarter, but full load fell more.
+- DRC had not finished on the run 012 layout. Run 011's layout passed it with no marker.
 
-The per-picture residual prediction control and the testbench run that measures partial load with it (``partial_on``) are not in the RTL yet. The power table therefore has no row for it, and ``make power`` with its default run list stops at that run.
+A release needs ``make signoff`` from a clean clone of the release commit to give SIGNOFF PASS, then ``signoff run signoff/bestla_ilp.toml --release``; neither has been run for 1.0.
