@@ -74,11 +74,11 @@ Every figure comes from run 012 unless the table names another run.
      - ``make power``
    * - Partial-load power (control off)
      - at most 55 % of full load
-     - 54.36 % (run 011)
+     - 53.55 %
      - ``scripts/own/power_ratio.sh``
    * - Idle standard-cell power
      - at most 15 % of full load
-     - 16.01 % (run 011)
+     - 15.17 %
      - ``scripts/own/power_ratio.sh``
    * - DRC
      - no marker
@@ -91,7 +91,7 @@ Not signed off
 These items stand open in ``signoff/pending``:
 
 - One clock pin of a residual stage word is over the 150 ps slew limit at the typical corner (204.59 ps).
-- Idle power is 16.01 % of full load against 15 %. The clock tree sized by load cut idle power by a quarter, but full load fell more.
+- Idle power is 15.17 % of full load against 15 %. The clock tree sized by load cut idle power by more than a quarter, but full load fell as much.
 - DRC had not finished on the run 012 layout. Run 011's layout passed it with no marker.
 
 A release needs ``make signoff`` from a clean clone of the release commit to give SIGNOFF PASS, then ``signoff run signoff/bestla_ilp.toml --release``; neither has been run for 1.0.

@@ -10,7 +10,7 @@ The design is **not signed off**, and release 1.0 is not made. The figures below
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-Closed: setup and hold, slew, capacitance and fan-out, the clock insertion and skew, partial-load power, the select path, the specification, interface and reference model, the 12-run testbench, coverage, mutants (four survivors, none of which can change a port, `tests/mutant_survivors.rst`), the FIFO proofs, equivalence, crossings, gate-level simulation, the power grid and its static drop, antennas, LVS, scan, the four-state simulation and the hand-off views (`make views`, `make views-check`). Open: idle power (16.01 % against 15 %), one clock pin's slew at the typical corner, and DRC on the run 012 layout.
+Closed: setup and hold, slew, capacitance and fan-out, the clock insertion and skew, partial-load power, the select path, the specification, interface and reference model, the 12-run testbench, coverage, mutants (four survivors, none of which can change a port, `tests/mutant_survivors.rst`), the FIFO proofs, equivalence, crossings, gate-level simulation, the power grid and its static drop, antennas, LVS, scan, the four-state simulation and the hand-off views (`make views`, `make views-check`). Open: idle power (15.17 % against 15 %), one clock pin's slew at the typical corner, and DRC on the run 012 layout.
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
@@ -28,9 +28,9 @@ The block is flat, so no flat-timing script across levels is needed. The sign-of
 | Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.040 to 2.498 ns, skew 0.458 ns; `axi_clk` 2.080 to 2.186 ns | `scripts/own/clock_tree.tcl`, run 012 |
 | Static IR drop | 3 % per rail | within limit on VDD and VSS | sign-off ir, run 012 |
 | DRC | no marker | no marker (run 011); run 012 not judged | sign-off drc |
-| Full-load power, typical corner | (reported) | 14.415 mW | `make power`, run 011 |
-| Partial / full-load power | at most 55 % | 54.36 % | `scripts/own/power_ratio.sh`, run 011 |
-| Idle / full-load standard-cell power | at most 15 % | 16.01 % (missed) | `scripts/own/power_ratio.sh`, run 011 |
+| Full-load power, typical corner | (reported) | 14.396 mW (14.415 mW in the power table of run 011) | `scripts/own/power_ratio.sh`, run 012 |
+| Partial / full-load power | at most 55 % | 53.55 % | `scripts/own/power_ratio.sh`, run 012 |
+| Idle / full-load standard-cell power | at most 15 % | 15.17 % (missed) | `scripts/own/power_ratio.sh`, run 012 |
 | Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | not passed: clocks, DRC not judged | run 012 |
 
 ## Using it
