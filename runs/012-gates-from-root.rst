@@ -76,4 +76,4 @@ Own checks
      - 16.01 %
      - 15.17 % (fail, idle 2.166 mW)
 
-The setup miss of run 009 and the insertion miss of run 011 are closed. Idle power fell from 2.288 to 2.166 mW, because the three gates' registers no longer hang below an open unit gate's branch, but it is still 0.17 points over its limit. The partial-load run of this sign-off was the 8 x 3 picture of commit eeccab0; the testbench of commit 56593cf measures it on the 8 x 2 picture of the workload. The clock pin slew miss moved from one stage word (162.69 ps in run 011) to another (204.59 ps), both leaves of a stage-word gate of ``u_write``, so the leaf sizing of the tree does not yet bound the slew of a gate that drives its registers directly at the typical corner. DRC on this layout was not judged. Run 011's layout, from the same flow but for the clock tree below the three gates and the antenna repair, passed DRC with no marker (main and extra rules) in 108 minutes.
+The setup miss of run 009 and the insertion miss of run 011 are closed. Idle power fell from 2.288 to 2.166 mW, for a cause that was not analysed, and is still 0.17 points over its limit. The partial-load run of this sign-off was the 8 x 3 picture of commit eeccab0; the testbench of commit 56593cf measures it on the 8 x 2 picture of the workload. The clock pin slew miss moved from one stage word (162.69 ps in run 011) to another (204.59 ps), both leaves of a stage-word gate of ``u_write``, so the leaf sizing of the tree does not yet bound the slew of a gate that drives its registers directly at the typical corner. DRC on this layout was not judged. Run 011's layout, from the same flow but for the clock tree below the three gates and the antenna repair, passed DRC with no marker (main and extra rules) in 108 minutes.
