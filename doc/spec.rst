@@ -180,7 +180,7 @@ Full load is the workload: back-to-back macroblocks with residual prediction and
 Power
 ~~~~~
 
-The table gives the measured power of the run 011 layout (commit e7d8338) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``). The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 54.4 % of full load against the limit of 55 %. Idle standard-cell power is 16.0 % of full load against 15 %, a miss that ``signoff/pending`` lists.
+The table gives the measured power of the run 011 layout (commit e7d8338) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``). The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 54.4 % of full load against the limit of 55 %. Idle standard-cell power is 16.0 % of full load against 15 % on this layout and 15.17 % on run 012, a miss that ``signoff/pending`` lists.
 
 .. list-table::
    :header-rows: 1
