@@ -12,6 +12,8 @@ The design is **not signed off**, and release 1.0 is not made. The figures below
 
 Closed: setup and hold, slew, capacitance and fan-out, the clock insertion and skew, partial-load power, the select path, the specification, interface and reference model, the 12-run testbench, coverage, mutants (four survivors, none of which can change a port, `tests/mutant_survivors.rst`), the FIFO proofs, equivalence, crossings, gate-level simulation, the power grid and its static drop, antennas, LVS, scan, the four-state simulation and the hand-off views (`make views`, `make views-check`). Open: idle power (15.17 % against 15 %), one clock pin's slew at the typical corner, and DRC on the run 012 layout.
 
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME at commit e79fbdd in 15 minutes; the later commits change only documents, records and `signoff/pending`.
+
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
 | Target | Limit | Measured | Run |
