@@ -119,8 +119,7 @@ set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [lindex $taps end 0] -l
   -location [list [expr {$centre_x + 30}] $centre_y] -buffer_name clk_registers -net_name clknet_registers]
 set register_net [output_net $buffer]
 
-# Put every lower gate at the centroid of its sinks before the tree builder runs. The builder moves
-# the gates there itself, but only after it has built the tree above them to their placed positions.
+# Put every lower gate at the centroid of its sinks before its branch is built
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 foreach gate $gates {
   set instance [odb_instance $gate]
@@ -130,12 +129,98 @@ foreach gate $gates {
   }
 }
 
-# Drive each gate's lower gates from a buffer beside it, and its registers and SRAM pins from another
-# where the gate is first-level or has both kinds of load, since the gate cell is too weak for such
-# branches. The tree builder gets only nets of registers and SRAM pins, because it takes gates for
-# macro sinks and clusters them through buffers hundreds of microns away. A buffer of the builder's
-# own list on a net would make it skip the net.
-set clock_nets [list $register_net]
+# Group pins into clusters of at most eight (the Liberty fanout limit) in as few clusters as can be,
+# by cutting the set in two where the halves' spans, each weighted by the square root of its cluster
+# count, are least. Halving at the median let the tree builder's leaves span up to 800 um, since the
+# ungated registers and the stage words' registers lie in a few groups far apart; such a leaf broke
+# the clock pin slew limit. Without the count bound, cuts peeled single pins and the tree grew deep.
+proc pin_xy {pin} {
+  lassign [[odb_instance [get_cells -of_objects $pin]] getLocation] x y
+  return [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+}
+
+# Half-perimeters of the bounding boxes of the first k points, for k from 1 to the count
+proc prefix_spans {points} {
+  set spans {}
+  lassign [lindex $points 0] x_min y_min
+  set x_max $x_min
+  set y_max $y_min
+  foreach point $points {
+    lassign $point x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+    lappend spans [expr {$x_max - $x_min + $y_max - $y_min}]
+  }
+  return $spans
+}
+
+proc cluster {points} {
+  set clusters {}
+  set stack [list $points]
+  while {[llength $stack]} {
+    set stack [lassign $stack points]
+    set count [llength $points]
+    if {$count <= 8} {
+      lappend clusters $points
+      continue
+    }
+    set least [expr {($count + 7) / 8}]
+    set best_cost 1e18
+    foreach axis {0 1} {
+      set sorted [lsort -real -index $axis $points]
+      set low [prefix_spans $sorted]
+      set high [lreverse [prefix_spans [lreverse $sorted]]]
+      for {set cut 1} {$cut < $count} {incr cut} {
+        set low_groups [expr {($cut + 7) / 8}]
+        set high_groups [expr {($count - $cut + 7) / 8}]
+        if {$low_groups + $high_groups > $least} {
+          continue
+        }
+        set cost [expr {[lindex $low [expr {$cut - 1}]] * sqrt($low_groups) + [lindex $high $cut] * sqrt($high_groups)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+        }
+      }
+    }
+    lappend stack {*}$best
+  }
+  return $clusters
+}
+
+# Build a branch below a net: a buffer at the centroid of each cluster of loads, then clusters of those
+# buffers, until the driver has eight loads or fewer. Buffers start at drive 4; the balance step
+# sizes them by their load.
+proc build_branch {net} {
+  set pins [get_pins -of_objects $net -filter "direction == input"]
+  set levels 0
+  while {[llength $pins] > 8 || $levels == 0} {
+    set inputs {}
+    foreach group [cluster [lmap pin $pins {concat [pin_xy $pin] [list $pin]}]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set loads [lmap point $group {lindex $point 2}]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+        -buffer_name clk_branch -net_name clknet_branch]
+      lappend inputs [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+    set pins $inputs
+    incr levels
+  }
+  return $levels
+}
+
+# Drive each gate's lower gates from a buffer beside it, and its registers and SRAM pins from another,
+# since the gate cell is too weak for a branch. A net of one leaf cluster or less stays with its
+# driver, unless it reaches an SRAM, whose clock pins need a buffer beside them.
+set branches [list [build_branch $register_net]]
 set feeders 0
 foreach gate $gates {
   set instance [odb_instance $gate]
@@ -163,21 +248,19 @@ foreach gate $gates {
     lappend held [odb_instance $buffer]
     incr feeders
   }
-  if {[llength $sinks] && ($first_level || [llength $lower])} {
+  set branch [expr {[llength $sinks] > 8 || $macros}]
+  if {[llength $sinks] && ($first_level || [llength $lower] || $branch)} {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sinks \
       -location [list [expr {$x + 3}] $y] -buffer_name clk_gate_driver -net_name clknet_gate_driver]
     lappend held [odb_instance $buffer]
     set net [get_nets [output_net $buffer]]
   }
-
-  # Leave a net of one leaf cluster or less to its driver, unless it reaches an SRAM, whose clock
-  # pins need a buffer beside them
-  if {[llength $sinks] > 8 || $macros} {
-    lappend clock_nets [string map {[ \\[ ] \\]} [get_name $net]]
+  if {$branch} {
+    lappend branches [build_branch $net]
   }
 }
-lappend clock_nets axi_clk
-puts "clock trunk: [llength $gates] gates, $feeders lower-gate feeders"
+puts "clock trunk: [llength $gates] gates, $feeders lower-gate feeders, [llength $branches] branches of up to [tcl::mathfunc::max {*}$branches] levels"
+set clock_nets [list axi_clk]
 
 # Legalize the new structure, then hold the gates and their drivers where they are while the tree is built
 detailed_placement
@@ -185,6 +268,6 @@ foreach instance $held {
   $instance setPlacementStatus FIRM
 }
 
-# Build without dummy loads, which added 1,120 inverters that only balanced the builder's own levels
+# The tree builder builds only axi_clk; without dummy loads, which added 1,120 inverters that only balanced its own levels
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -dont_use_dummy_load -clk_nets [join $clock_nets " "]]]
 puts "clock trunk: [llength $clock_nets] nets left to the tree builder"
