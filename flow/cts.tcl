@@ -134,6 +134,8 @@ foreach gate $gates {
 # count, are least. Halving at the median let the tree builder's leaves span up to 800 um, since the
 # ungated registers and the stage words' registers lie in a few groups far apart; such a leaf broke
 # the clock pin slew limit. Without the count bound, cuts peeled single pins and the tree grew deep.
+# The fewest clusters still left leaves of scattered registers up to 1,200 um wide (run 013's first
+# tree), so a leaf is also cut in two while the half-perimeter of its sinks' box exceeds a bound.
 proc pin_xy {pin} {
   lassign [[odb_instance [get_cells -of_objects $pin]] getLocation] x y
   return [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
@@ -156,17 +158,18 @@ proc prefix_spans {points} {
   return $spans
 }
 
-proc cluster {points} {
+proc cluster {points {bound 0}} {
   set clusters {}
   set stack [list $points]
   while {[llength $stack]} {
     set stack [lassign $stack points]
     set count [llength $points]
-    if {$count <= 8} {
+    set wide [expr {$bound > 0 && $count > 1 && [lindex [prefix_spans $points] end] > $bound}]
+    if {$count <= 8 && !$wide} {
       lappend clusters $points
       continue
     }
-    set least [expr {($count + 7) / 8}]
+    set least [expr {max(($count + 7) / 8, $wide ? 2 : 1)}]
     set best_cost 1e18
     foreach axis {0 1} {
       set sorted [lsort -real -index $axis $points]
@@ -193,12 +196,14 @@ proc cluster {points} {
 # Build a branch below a net: a buffer at the centroid of each cluster of loads, then clusters of those
 # buffers, until the driver has eight loads or fewer. Buffers start at drive 4; the balance step
 # sizes them by their load.
+set ::leaf_span 200.0
 proc build_branch {net} {
   set pins [get_pins -of_objects $net -filter "direction == input"]
   set levels 0
   while {[llength $pins] > 8 || $levels == 0} {
     set inputs {}
-    foreach group [cluster [lmap pin $pins {concat [pin_xy $pin] [list $pin]}]] {
+    set bound [expr {$levels == 0 ? $::leaf_span : 0}]
+    foreach group [cluster [lmap pin $pins {concat [pin_xy $pin] [list $pin]}] $bound] {
       set sum_x 0.0
       set sum_y 0.0
       foreach point $group {
@@ -218,8 +223,8 @@ proc build_branch {net} {
 }
 
 # Drive each gate's lower gates from a buffer beside it, and its registers and SRAM pins from another,
-# since the gate cell is too weak for a branch. A net of one leaf cluster or less stays with its
-# driver, unless it reaches an SRAM, whose clock pins need a buffer beside them.
+# since the gate cell is too weak for a branch. A net of one leaf cluster or less, within the leaf
+# span, stays with its driver, unless it reaches an SRAM, whose clock pins need a buffer beside them.
 set branches [list [build_branch $register_net]]
 set feeders 0
 foreach gate $gates {
@@ -249,6 +254,9 @@ foreach gate $gates {
     incr feeders
   }
   set branch [expr {[llength $sinks] > 8 || $macros}]
+  if {[llength $sinks] > 1 && [lindex [prefix_spans [lmap pin $sinks {pin_xy $pin}]] end] > $::leaf_span} {
+    set branch 1
+  }
   if {[llength $sinks] && ($first_level || [llength $lower] || $branch)} {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sinks \
       -location [list [expr {$x + 3}] $y] -buffer_name clk_gate_driver -net_name clknet_gate_driver]

@@ -182,6 +182,10 @@ proc size_buffers {buffers down} {
 }
 size_buffers [clock_buffers *] 1
 
+# Step up once more from a fresh estimate: the first call left gate drivers at drive 8 with 0.33 ns
+# at their loads (run 014's first tree), which a second pass over the same tree steps up
+size_buffers [clock_buffers *] 0
+
 # Delay some loads of a net by a chain of delay cells and buffers beside the net's driver, counting
 # each cell at its largest expected delay, so that a chain falls short rather than overshoots. The
 # last buffer is a copy of the driver and takes over the driver's wire, since a delay cell is too weak
