@@ -297,6 +297,10 @@ proc balance {net gated} {
 set ::tolerance 0.06
 set ::window 0.25
 set ::macro_lead 0.2
+# Padded branches end up later on the routed layout than this estimate puts them: in run 014 the
+# latest padded registers came 0.2 ns over the window at global route, above every unpadded one.
+# The window therefore ends this far below the latest sink, which stays unpadded above it.
+set ::pad_margin 0.1
 set ::padded 0
 foreach round {1 2 3} {
   set ::arrival [dict create]
@@ -315,7 +319,7 @@ foreach round {1 2 3} {
     dict set ::arrival [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $::macro_lead - $::window / 2}]
   }
   if {$round == 1} {
-    set ::target [tcl::mathfunc::max {*}[dict values $::arrival]]
+    set ::target [expr {[tcl::mathfunc::max {*}[dict values $::arrival]] - $::pad_margin}]
     set ::floor [expr {$::target - $::window}]
   }
   set before $::padded
