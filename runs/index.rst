@@ -136,3 +136,23 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - not judged
      - 
      - ``012-gates-from-root.rst``
+   * - 013
+     - 6c69919
+     - clock branches clustered by the project; stopped in detailed routing
+     - +0.274 (after the tree)
+     - 
+     - +0.050 (after the tree)
+     - 
+     - 
+     - 
+     - ``013-own-clock-branches.rst``
+   * - 014
+     - b30d98e
+     - leaves bounded in span, buffers sized twice; stopped in the ECO
+     - +0.228 (after the tree)
+     - 
+     - +0.045 (after the tree)
+     - 0
+     - 0 routing violations
+     - 
+     - ``014-leaf-span.rst``
