@@ -1,7 +1,7 @@
 Release notes, Bestla-ILP 1.0 (not released)
 ============================================
 
-Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because the sign-off command does not pass on the latest layout (run 012, flow inputs of commit 9bfeb46). These notes describe that layout and what stands between it and the release.
+Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because the sign-off command does not pass on the latest layout (run 015, flow inputs of commit b18ddf1). These notes describe that layout and what stands between it and the release.
 
 Delivered
 ---------
@@ -23,7 +23,7 @@ The tests are the self-checking testbench with its reference model (12 runs), th
 Figures
 -------
 
-Every figure comes from run 012 unless the table names another run.
+Every figure comes from run 015 unless the table names another run.
 
 .. list-table::
    :header-rows: 1
@@ -42,56 +42,60 @@ Every figure comes from run 012 unless the table names another run.
      - sign-off bench
    * - Setup slack, slow corner
      - at least 0
-     - +0.341 ns
+     - +0.220 ns
      - sign-off slack
    * - Hold slack, every corner and mode
      - at least 0
-     - +0.007 ns
+     - -0.008 ns at one endpoint, fast corner
      - sign-off slack
    * - ``core_clk`` insertion and skew, slow corner
      - 2.7 ns, 0.6 ns
-     - 2.040 to 2.498 ns, 0.458 ns
+     - 2.072 to 2.673 ns, 0.600 ns
      - ``scripts/own/clock_tree.tcl``
    * - ``axi_clk`` insertion and skew, slow corner
      - 2.7 ns, 0.6 ns
-     - 2.080 to 2.186 ns, 0.107 ns
+     - 2.066 to 2.286 ns, 0.220 ns
      - ``scripts/own/clock_tree.tcl``
    * - Clock pin slew, typical corner
      - 150 ps
-     - 204.59 ps at 1 of 11,682 pins
+     - 106.63 ps, worst of 11,682 pins
      - sign-off clocks
    * - Static drop, VDD and VSS
      - 3 % each
-     - 0.09 % each
+     - 0.13 % and 0.11 %
      - sign-off ir
    * - Full-load power, typical corner
      - reported
-     - 14.415 mW (run 011)
+     - 13.970 mW
      - ``make power``
    * - Full-load power, slow corner
      - reported
-     - 12.170 mW (run 011)
+     - 11.794 mW
      - ``make power``
    * - Partial-load power (control off)
      - at most 55 % of full load
-     - 53.55 %
+     - 52.16 %
      - ``scripts/own/power_ratio.sh``
    * - Idle standard-cell power
      - at most 15 % of full load
-     - 15.17 %
+     - 13.65 %
      - ``scripts/own/power_ratio.sh``
-   * - DRC
+   * - DRC, main rules
      - no marker
-     - no marker on run 011, run 012 not judged
-     - sign-off drc
+     - no marker (590 rules)
+     - ``signoff run --release``
+   * - DRC, extra rules
+     - no marker
+     - still running when these notes were written
+     - ``make signoff``
 
 Not signed off
 --------------
 
 These items stand open in ``signoff/pending``:
 
-- One clock pin of a residual stage word is over the 150 ps slew limit at the typical corner (204.59 ps).
-- Idle power is 15.17 % of full load against 15 %. The clock tree sized by load cut idle power by more than a quarter, but full load fell as much.
-- DRC had not finished on the run 012 layout. Run 011's layout passed it with no marker.
+- One scan connection misses hold by 0.008 ns at the fast corner, in both modes. The ECO repaired it to +0.100 ns on its own extraction, and the route after the repair took the rest.
+- The ``core_clk`` skew is 0.600 ns, over 0.6 ns by less than 0.001 ns, from an SRAM clock pin, which the tree leads by design, to the stage words of ``u_write``.
+- DRC with the kit's extra rules was still running on the run 015 layout when these notes were written. The main rules gave no marker.
 
-A release needs ``make signoff`` from a clean clone of the release commit to give SIGNOFF PASS, then ``signoff run signoff/bestla_ilp.toml --release``; neither has been run for 1.0.
+``make signoff`` ran from a clean clone of commit ede3321. When these notes were written, every check but drc had ended: slack failed on the hold miss, clocks only on its stale pending row, and of the project's own checks only the clock skew failed. ``signoff run signoff/bestla_ilp.toml --release`` ran from another clean clone of the same commit and gave SIGNOFF FAIL: slack (the hold miss), and drc, clocks and record, each only on a stale pending row or on figures that moved from the recorded run 011 (setup slack, power, excepted endpoints); the release run leaves the kit's extra DRC rules out for a design of over 10,000 cells.

@@ -180,7 +180,7 @@ Full load is the workload: back-to-back macroblocks with residual prediction and
 Power
 ~~~~~
 
-The table gives the measured power of the run 011 layout (commit e7d8338) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``). The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 54.4 % of full load against the limit of 55 %. Idle standard-cell power is 16.0 % of full load against 15 % on this layout and 15.17 % on run 012, a miss that ``signoff/pending`` lists.
+The table gives the measured power of the run 015 layout (flow inputs of commit b18ddf1) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``). The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 52.2 % of full load against the limit of 55 %, and idle power 13.5 % (13.65 % of standard-cell power, as ``scripts/own/power_ratio.sh`` counts it against the limit of 15 %). Against run 011 (commit e7d8338), whose table this one replaces, the clock network fell from 4.150 to 3.650 mW at full load and from 1.453 to 1.054 mW at idle, when the tree builder's branches, buf_16 buffers on the ungated registers among them, gave way to the project's own clusters with buffers sized by load (``runs/015-balance-margin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -197,52 +197,52 @@ The table gives the measured power of the run 011 layout (commit e7d8338) at the
      - Pins annotated
    * - Full load
      - typ_1p20V_25C
-     - 4.150
-     - 7.970
-     - 2.146
+     - 3.650
+     - 7.991
+     - 2.179
      - 0.132
      - 0.017
-     - 14.415
+     - 13.970
      - 100.0 %
      - 100.00 %
    * - Idle
      - typ_1p20V_25C
-     - 1.453
+     - 1.054
      - 0.812
-     - 0.006
+     - 0.008
      - 0.000
-     - 0.016
-     - 2.288
-     - 15.9 %
+     - 0.017
+     - 1.890
+     - 13.5 %
      - 100.00 %
    * - Partial load, residual prediction control off
      - typ_1p20V_25C
-     - 2.649
-     - 4.094
-     - 1.067
+     - 2.091
+     - 4.107
+     - 1.062
      - 0.009
      - 0.017
-     - 7.836
-     - 54.4 %
+     - 7.287
+     - 52.2 %
      - 100.00 %
    * - Partial load, residual prediction control on
      - typ_1p20V_25C
-     - 3.366
-     - 5.548
-     - 1.262
-     - 0.121
+     - 2.839
+     - 5.506
+     - 1.253
+     - 0.120
      - 0.017
-     - 10.314
-     - 71.6 %
+     - 9.735
+     - 69.7 %
      - 100.00 %
    * - Full load
      - slow_1p08V_125C
-     - 3.421
-     - 6.817
-     - 1.755
+     - 2.996
+     - 6.835
+     - 1.784
      - 0.099
-     - 0.079
-     - 12.170
+     - 0.080
+     - 11.794
      - 84.4 %
      - 100.00 %
 

@@ -156,3 +156,13 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0 routing violations
      - 
      - ``014-leaf-span.rst``
+   * - 015
+     - b18ddf1
+     - balance window 0.1 ns below the latest sink, ECO, GDS; sign-off
+     - +0.220 (sign-off)
+     - 0
+     - -0.008 (sign-off, fast, 1 scan endpoint)
+     - 0
+     - 0 markers, main rules (release run); extra rules not judged
+     - 1,192,600 (sign-off)
+     - ``015-balance-margin.rst``
