@@ -77,9 +77,16 @@ final: eco
 	$(call stage,final,$(FINAL_INPUTS),FLOW_VARIANT=eco do-final do-gds)
 
 # Full sign-off of the final layout beside the project's own checks; every check runs, and any failure fails the target
-.PHONY: signoff-run own-checks
+.PHONY: signoff-run own-checks own-clock-tree
+# The clock tree check reads the parasitics that sign-off extracts for its timing, one SPEF a corner, so
+# it runs once sign-off has ended; the flow's own extraction put the latest clock pin 0.10 ns earlier
+# (run 015).
+SIGNOFF_SPEF := build/signoff/bestla_ilp/parasitics
 signoff: final
-	$(MAKE) --no-print-directory -j2 -k signoff-run own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 -k signoff-run own-checks || status=1; \
+	$(MAKE) --no-print-directory own-clock-tree || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/bestla_ilp.toml -j $(NUM_CORES) --record
@@ -88,13 +95,15 @@ own-checks:
 	@status=0; \
 	echo "own: fourstate"; scripts/own/fourstate.sh $(FINAL_RESULTS)/6_final.v || status=1; \
 	echo "own: scan_shift"; scripts/own/scan_shift.sh $(FINAL_RESULTS)/6_final.v || status=1; \
-	echo "own: clock_tree"; FLOW_HOME=$(FLOW_HOME) CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
-		openroad -exit -no_init -threads 4 scripts/own/clock_tree.tcl || status=1; \
 	echo "own: utilization"; PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
 		openroad -exit -no_init -threads 4 scripts/own/utilization.tcl || status=1; \
 	echo "own: tm2_spacing"; python3 scripts/own/tm2_spacing.py $(FINAL_RESULTS)/6_final.gds bestla_ilp || status=1; \
 	echo "own: power_ratio"; scripts/own/power_ratio.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef || status=1; \
 	exit $$status
+
+own-clock-tree:
+	@echo "own: clock_tree"; FLOW_HOME=$(FLOW_HOME) CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(SIGNOFF_SPEF) \
+		openroad -exit -no_init -threads 4 scripts/own/clock_tree.tcl
 
 check-floorplan: place
 	FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \

@@ -95,7 +95,22 @@ proc buffer_slow_nets {} {
 # 0.58 ns in run 007.
 repair_design -slew_margin 25 -cap_margin 25 -match_cell_footprint
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+
+# Repair hold with the clock paths derated 5 % further each way (0.90 early, 1.10 late, against the
+# constraints' 0.95 and 1.05). With common path pessimism removed, that adds margin in proportion to
+# the clock path that launch and capture do not share, which is where routing the design again moves
+# arrivals: between run 015's first and second routes, clock arrivals moved by up to 0.14 ns at the
+# slow corner (standard deviation 0.03 ns), and a scan connection between two segment gates' branches,
+# repaired to +0.100 ns, came out at -0.008 ns.
+proc clock_derate {early late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early -clock $kind $early
+    set_timing_derate -late -clock $kind $late
+  }
+}
+clock_derate 0.90 1.10
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -verbose
+clock_derate 0.95 1.05
 repair_design -slew_margin 25 -cap_margin 25 -match_cell_footprint
 buffer_slow_nets
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
