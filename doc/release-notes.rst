@@ -1,7 +1,7 @@
 Release notes, Bestla-ILP 1.0 (not released)
 ============================================
 
-Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because the sign-off command does not pass on the latest layout (run 015, flow inputs of commit b18ddf1). These notes describe that layout and what stands between it and the release.
+Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because the latest layout (run 017, commit a0484c6) misses the specification's clock insertion delay and skew, which the project's own check reads on sign-off's parasitics, and DRC with two decks of the kit's extra rules was not judged. These notes describe that layout and what stands between it and the release.
 
 Delivered
 ---------
@@ -23,7 +23,7 @@ The tests are the self-checking testbench with its reference model (12 runs), th
 Figures
 -------
 
-Every figure comes from run 015 unless the table names another run.
+Every figure comes from run 017 unless the table names another run.
 
 .. list-table::
    :header-rows: 1
@@ -42,51 +42,47 @@ Every figure comes from run 015 unless the table names another run.
      - sign-off bench
    * - Setup slack, slow corner
      - at least 0
-     - +0.220 ns
+     - +0.165 ns
      - sign-off slack
    * - Hold slack, every corner and mode
      - at least 0
-     - -0.008 ns at one endpoint, fast corner
+     - +0.050 ns (``func``), +0.082 ns (``scan_shift``), fast corner
      - sign-off slack
    * - ``core_clk`` insertion and skew, slow corner
      - 2.7 ns, 0.6 ns
-     - 2.072 to 2.673 ns, 0.600 ns
-     - ``scripts/own/clock_tree.tcl``
+     - 2.132 to 2.773 ns, 0.640 ns (both missed)
+     - ``scripts/own/clock_tree.tcl`` on sign-off's parasitics
    * - ``axi_clk`` insertion and skew, slow corner
      - 2.7 ns, 0.6 ns
-     - 2.066 to 2.286 ns, 0.220 ns
-     - ``scripts/own/clock_tree.tcl``
+     - 2.094 to 2.340 ns, 0.246 ns
+     - ``scripts/own/clock_tree.tcl`` on sign-off's parasitics
    * - Clock pin slew, typical corner
      - 150 ps
-     - 106.63 ps, worst of 11,682 pins
+     - CLKSLEW_PLACEHOLDER
      - sign-off clocks
    * - Static drop, VDD and VSS
      - 3 % each
-     - 0.13 % and 0.11 %
+     - 0.13 % and 0.12 %
      - sign-off ir
    * - Full-load power, typical corner
      - reported
-     - 13.970 mW
+     - 14.185 mW
      - ``make power``
    * - Full-load power, slow corner
      - reported
-     - 11.794 mW
+     - 11.976 mW
      - ``make power``
    * - Partial-load power (control off)
      - at most 55 % of full load
-     - 52.16 %
+     - 52.71 %
      - ``scripts/own/power_ratio.sh``
    * - Idle standard-cell power
      - at most 15 % of full load
-     - 13.65 %
+     - 13.71 %
      - ``scripts/own/power_ratio.sh``
-   * - DRC, main rules
+   * - DRC, main and extra rules
      - no marker
-     - no marker (590 rules)
-     - ``signoff run --release``
-   * - DRC, extra rules
-     - no marker
-     - still running when these notes were written
+     - main rules and four of six extra-rule decks: no marker; decks extra0 and extra4 had not ended after three hours
      - ``make signoff``
 
 Not signed off
@@ -94,8 +90,7 @@ Not signed off
 
 These items stand open in ``signoff/pending``:
 
-- One scan connection misses hold by 0.008 ns at the fast corner, in both modes. The ECO repaired it to +0.100 ns on its own extraction, and the route after the repair took the rest.
-- The ``core_clk`` skew is 0.600 ns, over 0.6 ns by less than 0.001 ns, from an SRAM clock pin, which the tree leads by design, to the stage words of ``u_write``.
-- DRC with the kit's extra rules was still running on the run 015 layout when these notes were written. The main rules gave no marker.
+- The ``core_clk`` insertion delay is 2.773 ns against 2.7 ns and its skew 0.640 ns against 0.6 ns at the slow corner, read on sign-off's parasitics. The latest pins are ``u_write`` stage words below clock nets of over 700 um with several loads, which route up to 0.15 ns slower each than the estimate that the tree's balance step reads (``runs/016-clock-estimate.rst``). On the flow's own extraction, which the check read until run 015, that tree read 2.673 ns and 0.600 ns.
+- DRC with the kit's extra rules: decks extra0 (181 rules) and extra4 (the latch-up rules LU.c and LU.c1) were still running after three hours when these notes were written. Every other deck, the main rules included, gave no marker.
 
-``make signoff`` ran from a clean clone of commit ede3321. When these notes were written, every check but drc had ended: slack failed on the hold miss, clocks only on its stale pending row, and of the project's own checks only the clock skew failed. ``signoff run signoff/bestla_ilp.toml --release`` ran from another clean clone of the same commit and gave SIGNOFF FAIL: slack (the hold miss), and drc, clocks and record, each only on a stale pending row or on figures that moved from the recorded run 011 (setup slack, power, excepted endpoints); the release run leaves the kit's extra DRC rules out for a design of over 10,000 cells.
+MAKE_SIGNOFF_PLACEHOLDER

@@ -166,3 +166,33 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0 markers, main rules (release run); extra rules not judged
      - 1,192,600 (sign-off)
      - ``015-balance-margin.rst``
+   * - 016
+     - scratch (not committed)
+     - clock tree trials from run 015's placement (spans bounded at every level; stars at wide top nets), read with placement and global-route estimates; no route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``016-clock-estimate.rst``
+   * - 017
+     - a0484c6
+     - run 015's route, ECO with the hold repair's clock derate, GDS; sign-off
+     - +0.165 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - DRC017
+     - 
+     - ``017-hold-clock-derate.rst``
+   * - 018
+     - branch commit 2b5a798 (not on main)
+     - balance delay cells legalized each round, from run 015's placement; route, ECO, GDS; sign-off's parasitics and slack only
+     - +0.051 (sign-off)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0
+     - not run
+     - 
+     - ``018-legalized-balance.rst``
