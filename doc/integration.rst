@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 017 layout (``runs/017-hold-clock-derate.rst``), which is not signed off: its ``core_clk`` insertion delay and skew, read on sign-off's parasitics, miss the specification (2.773 ns against 2.7 ns, 0.640 ns against 0.6 ns), and two decks of the kit's extra DRC rules had not ended when these notes were written.
+``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 017 layout (``runs/017-hold-clock-derate.rst``), which is not signed off: its ``core_clk`` insertion delay and skew, read on sign-off's parasitics, miss the specification (2.773 ns against 2.7 ns, 0.640 ns against 0.6 ns), and two decks of the kit's extra DRC rules did not end within sign-off's time-out, so its DRC is not judged.
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 Release notes, Bestla-ILP 1.0 (not released)
 ============================================
 
-Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because the latest layout (run 017, commit a0484c6) misses the specification's clock insertion delay and skew, which the project's own check reads on sign-off's parasitics, and DRC with two decks of the kit's extra rules was not judged. These notes describe that layout and what stands between it and the release.
+Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because the latest layout (run 017, commit a0484c6) misses the specification's clock insertion delay and skew, which the project's own check reads on sign-off's parasitics, and two decks of the kit's extra DRC rules did not end within sign-off's time-out, so DRC is not judged. These notes describe that layout and what stands between it and the release.
 
 Delivered
 ---------
@@ -58,7 +58,7 @@ Every figure comes from run 017 unless the table names another run.
      - ``scripts/own/clock_tree.tcl`` on sign-off's parasitics
    * - Clock pin slew, typical corner
      - 150 ps
-     - CLKSLEW_PLACEHOLDER
+     - 106.6 ps, worst of 11,682 pins
      - sign-off clocks
    * - Static drop, VDD and VSS
      - 3 % each
@@ -82,7 +82,7 @@ Every figure comes from run 017 unless the table names another run.
      - ``scripts/own/power_ratio.sh``
    * - DRC, main and extra rules
      - no marker
-     - main rules and four of six extra-rule decks: no marker; decks extra0 and extra4 had not ended after three hours
+     - main rules and four of six extra-rule decks: no marker; decks extra0 and extra4 timed out after 180 minutes
      - ``make signoff``
 
 Not signed off
@@ -90,7 +90,7 @@ Not signed off
 
 These items stand open in ``signoff/pending``:
 
-- The ``core_clk`` insertion delay is 2.773 ns against 2.7 ns and its skew 0.640 ns against 0.6 ns at the slow corner, read on sign-off's parasitics. The latest pins are ``u_write`` stage words below clock nets of over 700 um with several loads, which route up to 0.15 ns slower each than the estimate that the tree's balance step reads (``runs/016-clock-estimate.rst``). On the flow's own extraction, which the check read until run 015, that tree read 2.673 ns and 0.600 ns.
-- DRC with the kit's extra rules: decks extra0 (181 rules) and extra4 (the latch-up rules LU.c and LU.c1) were still running after three hours when these notes were written. Every other deck, the main rules included, gave no marker.
+- The ``core_clk`` insertion delay is 2.773 ns against 2.7 ns and its skew 0.640 ns against 0.6 ns at the slow corner, read on sign-off's parasitics. The latest pins are ``u_write`` stage words below clock nets of over 700 um with several loads, which route up to 0.15 ns slower each than the estimate that the tree's balance step reads (``runs/016-clock-estimate.rst``). On the flow's own extraction, which the check read until run 015, run 015's layout read 2.673 ns and 0.600 ns.
+- DRC with the kit's extra rules: decks extra0 (181 rules) and extra4 (the latch-up rules LU.c and LU.c1) did not end within sign-off's time-out of 180 minutes. Every other deck, the main rules included, gave no marker. ``signoff/bestla_ilp.toml`` now sets ``patience = 3``, which gives each deck 540 minutes.
 
-MAKE_SIGNOFF_PLACEHOLDER
+``make signoff`` ran from a clean clone of commit a0484c6 and gave SIGNOFF FAIL: slack, only on its pending row for run 015's hold miss, which that commit still held, and drc open on the two decks that timed out; every other check passed in both modes, and its ``--record`` step wrote ``runs/signoff.csv``. Of the project's own checks, only the clock tree check failed, as above. ``signoff run --release`` was not run, since no release is made.

@@ -52,9 +52,16 @@ Sign-off
      - -0.008 ns (1 endpoint)
      - +0.082 ns
 
-``make signoff`` began at 08:48. When these results were landed, every check but drc had ended, and each passed in both modes except ``slack``, which failed only on its pending row for run 015's hold miss (``nothing fails under the pending row bestla_ilp:slack: remove the row``). LVS (10 items), antennas, IR (1.58 mV or 0.13 % on VDD, 1.41 mV or 0.12 % on VSS), clocks, electrical, gatesim, equivalence, crossings, bench (197 cycles per macroblock, motion answer in 4 cycles), coverage and mutants (the same four survivors) passed. Of DRC, the main rules (front, back, wells) and the extra-rule decks extra1, extra2, extra3 and extra5 gave no marker; extra0 (181 rules, NW.* among them) and extra4 (LU.c and LU.c1) had each run for over three hours of CPU in KLayout's flat mode, on one thread each, and not ended. Run 015's sign-off had left the same two decks running after 160 minutes; run 011's layout passed every deck in 108 minutes in all.
+``make signoff`` ran for about 3 hours 20 minutes and gave SIGNOFF FAIL. Every check passed in both modes except ``slack``, which failed only on its pending row for run 015's hold miss (``nothing fails under the pending row bestla_ilp:slack: remove the row``), and ``drc``, below. LVS (10 items), antennas, IR (1.58 mV or 0.13 % on VDD, 1.41 mV or 0.12 % on VSS), clocks, electrical, gatesim, equivalence, crossings, bench (197 cycles per macroblock, motion answer in 4 cycles), coverage and mutants (the same four survivors) passed. Of DRC, the main rules (front, back, wells) and the extra-rule decks extra1, extra2, extra3 and extra5 gave no marker; extra0 (181 rules, NW.* among them) and extra4 (LU.c and LU.c1), in KLayout's flat mode on one thread each, did not end within sign-off's time-out:
 
-RELEASE_RUN_PLACEHOLDER
+::
+
+   OPEN  drc          2 of 3 items passed, 11957 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The drc item was left open under its pending row. Run 015's sign-off had left the same two decks running after 160 minutes; run 011's layout passed every deck in 108 minutes in all. ``signoff/bestla_ilp.toml`` now sets ``patience = 3``. The ``--record`` step wrote the run's 17 figures to ``runs/signoff.csv`` (setup slack 0.165, hold slack 0.050 ns, power 13.822 mW, cell area 1,241,900 um2, 5.06 m of wire).
+
+A second run, ``signoff run signoff/bestla_ilp.toml --record --only`` with every check but drc (the other N/A checks left out), ran from a clean clone of commit 3810d94, whose ``signoff/pending`` no longer holds the hold row, with ``build/flow`` linked to the run's cache. All 28 checks passed, ``slack`` among them, in 29 minutes, and it wrote the same 17 figures to ``runs/signoff.csv``; its verdict was SIGNOFF PARTIAL, since drc did not run.
 
 Own checks
 ----------
@@ -81,6 +88,6 @@ Own checks
      - 13.65 %
      - 13.71 % (pass, idle 1.927 mW)
 
-Scan shift through all eight chains (1,655, 1,655, 1,656, 1,655, 1,656, 1,655, 1,656 and 94 registers), the four-state simulation, utilization (52.63 % at floorplan, 54.78 % placed) and the TopMetal2 spacing passed. The clock tree check, which ``make signoff`` runs last, was run by hand on sign-off's SPEF while DRC went on, with the figures above.
+Scan shift through all eight chains (1,655, 1,655, 1,656, 1,655, 1,656, 1,655, 1,656 and 94 registers), the four-state simulation, utilization (52.63 % at floorplan, 54.78 % placed) and the TopMetal2 spacing passed. The clock tree check, which ``make signoff`` runs last on sign-off's SPEF, failed with the figures above (it was also run by hand on the same SPEF while DRC went on, with the same result).
 
 The hold miss is closed with 0.050 ns left at the fast corner, as sign-off reads it, for 1,632 more hold buffers than run 015, 0.055 ns of setup slack and 0.215 mW of full-load power. The clock tree is run 015's, so the insertion and skew misses stand as run 016 measured them; the small differences come from the second route.

@@ -183,8 +183,8 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0
      - +0.050 (sign-off, fast)
      - 0
-     - DRC017
-     - 
+     - main rules and 4 of 6 extra decks: 0 markers; 2 extra decks timed out
+     - 1,241,900 (sign-off)
      - ``017-hold-clock-derate.rst``
    * - 018
      - branch commit 2b5a798 (not on main)

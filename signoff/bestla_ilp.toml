@@ -1,6 +1,10 @@
 include = "signoff/bestla_ilp.limits.toml"
 design = "design.json"
 
+# Triple every tool's time-out: two decks of the kit's extra DRC rules (extra0 and extra4) had not ended
+# after the default 180 minutes on the run 017 layout, in KLayout's flat mode on one thread each
+patience = 3
+
 # Both clocks come from one source with rising edges aligned (doc/spec.rst, clocks and resets), so paths between them are timed
 # as synchronous and need no synchronizer
 related_clocks = [["axi_clk", "core_clk"]]

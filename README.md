@@ -6,13 +6,13 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. The figures below come from run 017 (commit a0484c6: run 015's database up to detailed routing, whose flow inputs are those of commit b18ddf1, then the ECO and GDS; `make signoff` from a clean clone of commit a0484c6 with the flow stages taken from the build cache on matching input hashes) unless a row names another run (`runs/017-hold-clock-derate.rst`). On the run 017 layout every sign-off check that had ended when the results were landed passed in both modes `func` and `scan_shift`, except that `slack` failed on its pending row for run 015's hold miss, which no longer matches a failure. DRC had found no marker over the kit's main rules and four of the six decks of its extra rules; the other two (extra0, 181 rules, and extra4, the latch-up rules LU.c and LU.c1) were still running after three hours. RELEASE_SENTENCE Of the project's own checks, only the clock tree check fails: read on sign-off's parasitics, as `make signoff` now reads it, the `core_clk` insertion delay is 2.773 ns against 2.7 ns and the skew 0.640 ns against 0.6 ns (`runs/016-clock-estimate.rst` finds the cause in the clock nets of over 700 um with several loads, which route up to 0.15 ns slower each than any estimate). Every open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and release 1.0 is not made. The figures below come from run 017 (commit a0484c6: run 015's database up to detailed routing, whose flow inputs are those of commit b18ddf1, then the ECO and GDS; `make signoff` from a clean clone of commit a0484c6 with the flow stages taken from the build cache on matching input hashes) unless a row names another run (`runs/017-hold-clock-derate.rst`). On the run 017 layout every sign-off check passed in both modes `func` and `scan_shift` but two: `slack` failed only on its pending row for run 015's hold miss, which commit a0484c6 still held and which no longer matches a failure, and `drc`. DRC found no marker over the kit's main rules and four of the six decks of its extra rules; the other two (extra0, 181 rules, and extra4, the latch-up rules LU.c and LU.c1) did not end within sign-off's time-out of 180 minutes, so the drc item stays open, and `signoff/bestla_ilp.toml` now sets `patience = 3` for the next run. Its verdict was SIGNOFF FAIL (slack on the stale row; drc open), and its `--record` step wrote `runs/signoff.csv`. A second run from a clean clone of commit 3810d94, whose pending rows are this commit's but for DRC, ran every check but drc (`signoff run --record --only ...`, 29 minutes): all 28 passed, and it wrote the same 17 figures. Its verdict was SIGNOFF PARTIAL, since drc did not run. Of the project's own checks, only the clock tree check fails: read on sign-off's parasitics, as `make signoff` now reads it, the `core_clk` insertion delay is 2.773 ns against 2.7 ns and the skew 0.640 ns against 0.6 ns (`runs/016-clock-estimate.rst` finds the cause in the clock nets of over 700 um with several loads, which route up to 0.15 ns slower each than any estimate). Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-Closed: setup, hold in both modes at every corner, slew, capacitance and fan-out, the clock pin slew, partial-load and idle power, the select path, the specification, interface and reference model, the 12-run testbench, coverage, mutants (four survivors, none of which can change a port, `tests/mutant_survivors.rst`), the FIFO proofs, equivalence, crossings, gate-level simulation, the power grid and its static drop, antennas, LVS, scan, the four-state simulation and the hand-off views (`make views`, `make views-check`, `runs/handoff-views-017.rst`). Open: the `core_clk` insertion delay and skew (2.773 ns and 0.640 ns on sign-off's parasitics), and DRC with two decks of the kit's extra rules, which had not ended on the run 017 layout.
+Closed: setup, hold in both modes at every corner, slew, capacitance and fan-out, the clock pin slew, partial-load and idle power, the select path, the specification, interface and reference model, the 12-run testbench, coverage, mutants (four survivors, none of which can change a port, `tests/mutant_survivors.rst`), the FIFO proofs, equivalence, crossings, gate-level simulation, the power grid and its static drop, antennas, LVS, scan, the four-state simulation and the hand-off views (`make views`, `make views-check`, `runs/handoff-views-017.rst`). Open: the `core_clk` insertion delay and skew (2.773 ns and 0.640 ns on sign-off's parasitics), and DRC with two decks of the kit's extra rules, which did not end within sign-off's time-out on the run 017 layout.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME at commit a0484c6 in 39 minutes, with other runs sharing the cores (15 minutes alone at commit e79fbdd); the later commits change only documents, records, `runs/signoff.csv` and `signoff/pending`.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME at commit a0484c6 in 39 minutes, with other runs sharing the cores (15 minutes alone at commit e79fbdd); the later commits change only documents, records, `runs/signoff.csv`, `signoff/pending` and the sign-off time-out (`patience`).
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
@@ -26,14 +26,14 @@ The block is flat, so no flat-timing script across levels is needed. The sign-of
 | Setup, slow corner | no miss | +0.165 ns | sign-off slack, run 017 |
 | Hold, every corner and mode | no miss | +0.050 ns (`func`, fast corner), +0.082 ns (`scan_shift`, fast corner) | sign-off slack, run 017 |
 | Slew, capacitance, fan-out, port buffers | no miss | pass | sign-off electrical, run 017 |
-| Clock pin slew | 150 ps at the typical corner | CLKSLEW_PLACEHOLDER | sign-off clocks, run 017 |
+| Clock pin slew | 150 ps at the typical corner | 106.6 ps, worst of 11,682 pins | sign-off clocks, run 017 |
 | Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.132 to 2.773 ns, skew 0.640 ns (both missed); `axi_clk` 2.094 to 2.340 ns, skew 0.246 ns | `scripts/own/clock_tree.tcl` on sign-off's parasitics, run 017 |
 | Static IR drop | 3 % per rail | 1.58 mV (0.13 %) on VDD, 1.41 mV (0.12 %) on VSS | sign-off ir, run 017 |
-| DRC | no marker | main rules and four of the six extra-rule decks: no marker; decks extra0 and extra4 still running after 3 hours when landed | `make signoff`, run 017 |
+| DRC | no marker | main rules and four of the six extra-rule decks: no marker; decks extra0 and extra4 timed out after 180 minutes (not judged) | `make signoff`, run 017 |
 | Full-load power, typical corner | (reported) | 14.185 mW (clock network 3.709 mW) | `make power` and `scripts/own/power_ratio.sh`, run 017 |
 | Partial / full-load power | at most 55 % | 52.71 % | `scripts/own/power_ratio.sh`, run 017 |
 | Idle / full-load standard-cell power | at most 15 % | 13.71 % | `scripts/own/power_ratio.sh`, run 017 |
-| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | SIGNOFF_ROW_PLACEHOLDER | run 017 |
+| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | not passed: SIGNOFF FAIL (slack only on its stale pending row; drc open on the two timed-out decks) | run 017 |
 
 ## Using it
 
