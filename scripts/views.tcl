@@ -48,9 +48,18 @@ puts "views: $corner, $design with [llength [$block getInsts]] instances, macros
 
 # Time the built tree in the functional mode with the corner's parasitics. The SPEF is read after the SDC,
 # because a load that the SDC sets after the parasitics are read is timed wrongly.
+# The constraints' set_driving_cell is skipped here: write_timing_model counts a port's driving cell into
+# every arc from that port, which the chip's own drivers would then count a second time, and hold at the
+# chip's top would read better than it is. On run 017's layout at the fast corner, the driving cell put the
+# mean core_clk register arrival 19 ps later (0.970 against 0.951 ns) and moved 7,106 table values of the
+# view, by 21 ps at the median and 49 ps at most.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 puts "views: $corner, parasitics from $::env(SPEF)"
