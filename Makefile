@@ -34,7 +34,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/chec
 CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts.tcl flow/cts_balance.tcl flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/global_route.tcl
 ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/global_route.tcl flow/eco.tcl $(SDC)
-FINAL_INPUTS = $(STAMPS)/eco flow/config.mk
+FINAL_INPUTS = $(STAMPS)/eco flow/config.mk flow/touchup.tcl
 
 # Run a stage unless the hash of its inputs matches its stamp: $(1) stage, $(2) inputs, $(3) ORFS targets
 define stage
@@ -73,8 +73,10 @@ route: cts
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=4_2_eco do-route)
 
+# Copy the ECO's route, touch up the nets over their slew or capacitance limit on the final wires, then report and GDS
 final: eco
-	$(call stage,final,$(FINAL_INPUTS),FLOW_VARIANT=eco do-final do-gds)
+	$(call stage,final,$(FINAL_INPUTS),FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+		run RUN_SCRIPT=$(ROOT)/flow/touchup.tcl RUN_LOG_NAME_STEM=6_0_touchup do-6_report do-gds)
 
 # Full sign-off of the final layout beside the project's own checks; every check runs, and any failure fails the target
 .PHONY: signoff-run own-checks own-clock-tree
