@@ -95,17 +95,50 @@ foreach instance $changed {
     }
   }
 }
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc free_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+free_wires $nets
 puts "touchup: [llength $changed] cells new or resized, [llength $nets] nets to route again"
 global_route -end_incremental
 
-# Route the freed nets, repair antennas as the flow does, and fill the rows again
+# Route the freed nets. The detailed router cannot read back some wires that it wrote itself: a turn whose
+# next point carries a wire extension comes back as one diagonal segment and stops it with DRT-1010
+# (unsupported non-orthogonal wire), as on 33 nets at SRAM and port pins that run 020's repair had not
+# touched. Such nets are freed too, routed globally again (a pin taken off and put back marks a net for
+# the incremental global route) and the detailed route is repeated, at most three times.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_touchup_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set unreadable {}
+  foreach {line name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ni $unreadable} {
+      lappend unreadable $net
+    }
+  }
+  if {$attempt > 3 || ![llength $unreadable]} {
+    error "touchup: detailed routing failed: $message"
+  }
+  puts "touchup: detailed routing attempt $attempt stopped on [llength $unreadable] nets whose wires it cannot read; freeing them"
+  global_route -start_incremental
+  foreach net $unreadable {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  free_wires $unreadable
+  global_route -end_incremental
+}
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
