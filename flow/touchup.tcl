@@ -48,9 +48,10 @@ estimate_parasitics -placement
 read_extracted
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# Extraction drops the router's patch wires from the database, so the database read here is written back
+# only after it has been routed again; with nothing to repair, the stage's copy of the route stands
 if {[count_violations "routed"] == 0} {
   puts "touchup: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }
 
@@ -152,9 +153,11 @@ if {![design_is_routed]} {
   error "touchup: the design has unrouted nets"
 }
 
-# Read the result as sign-off will
+# Write the database before the result is extracted, since extraction drops the patch wires (run 020's
+# database, written after it, had 8,126 wires under Metal2's minimum area), then read the result as
+# sign-off will
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 read_extracted
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 count_violations "routed again"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
