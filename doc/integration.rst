@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 017 layout (``runs/017-hold-clock-derate.rst``), which is not signed off: its ``core_clk`` insertion delay and skew, read on sign-off's parasitics, miss the specification (2.773 ns against 2.7 ns, 0.640 ns against 0.6 ns), and two decks of the kit's extra DRC rules did not end within sign-off's time-out, so its DRC is not judged.
+``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 021 layout (``runs/021-touchup-patches.rst``), which is not signed off: every sign-off check but DRC passed on it, and DRC, which takes close to five hours with the kit's extra rules, has not been run on it yet.
 
 Hand-off views
 --------------
@@ -94,7 +94,7 @@ VDD and VSS are TopMetal1 straps that run the full height of the block, 2.2 um w
 
 TopMetal2 is free over the whole block. The block has no shape there, and the LEF has no pin or obstruction on it.
 
-The block's share of the static drop is 3 % of the supply on each rail, counted from ideal supplies at its TopMetal1 pins, and the drop of the chip's grid down to the pins comes on top of it. On run 017 the drop was 1.58 mV (0.13 %) on VDD and 1.41 mV (0.12 %) on VSS (sign-off ``ir``). At the typical corner the block takes 14.19 mW at full load, about 11.8 mA from VDD, and 1.93 mW at idle (run 017, ``make power``).
+The block's share of the static drop is 3 % of the supply on each rail, counted from ideal supplies at its TopMetal1 pins, and the drop of the chip's grid down to the pins comes on top of it. On run 021 the drop was 1.55 mV (0.13 %) on VDD and 1.35 mV (0.11 %) on VSS (sign-off ``ir``). At the typical corner the block takes 14.11 mW at full load, about 11.8 mA from VDD, and 1.89 mW at idle (run 021, ``make power``).
 
 Clocks and resets
 -----------------
@@ -105,16 +105,16 @@ Drive ``clk`` (SDC ``core_clk``, 8.333 ns) and ``axi_clk`` (16.666 ns) from one 
    :header-rows: 1
 
    * - Clock
-     - Insertion at the slow corner, late (run 017)
-     - Skew (run 017)
+     - Insertion at the slow corner, late (run 021)
+     - Skew (run 021)
    * - ``core_clk``
-     - 2.132 to 2.773 ns
-     - 0.640 ns
+     - 2.134 to 2.642 ns
+     - 0.508 ns
    * - ``axi_clk``
-     - 2.094 to 2.340 ns
-     - 0.246 ns
+     - 2.087 to 2.337 ns
+     - 0.250 ns
 
-The figures are the late arrivals at every flop and SRAM clock pin, with the 5 % late derate on clock cells and wires, from ``scripts/own/clock_tree.tcl`` on sign-off's slow-corner parasitics. ``core_clk`` misses both limits by up to 0.073 ns; the flow's own extraction reads every pin about 0.1 ns earlier (``runs/016-clock-estimate.rst``). Until a later release closes the miss, budget your tree for the late edge of 2.773 ns and the spread of 0.640 ns. The timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, at their own corner, so a clock tree tool that reads them can balance the block against your registers.
+The figures are the late arrivals at every flop and SRAM clock pin, with the 5 % late derate on clock cells and wires, from ``scripts/own/clock_tree.tcl`` on sign-off's slow-corner parasitics. Both clocks meet both limits, read on the parasitics that sign-off's timing uses; the flow's own extraction reads every pin about 0.1 ns earlier (``runs/016-clock-estimate.rst``). Budget your tree for the late edge of 2.642 ns and the spread of 0.508 ns on ``core_clk``. The timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, at their own corner, so a clock tree tool that reads them can balance the block against your registers.
 
 Both resets are active low and asynchronous, and each is synchronized inside the block in its own domain. Hold each low for at least four cycles of its own clock (33.3 ns for ``rst_n``, 66.7 ns for ``axi_rst_n``). The two may overlap in any way. Their wires at the top need no timing beyond the bound of 8.333 ns that the SDC sets from each reset pin.
 
@@ -150,7 +150,7 @@ Every input goes straight to a register and every output comes straight from one
 
 The minimum delay is 0 on every port. In scan shift every port has 10 ns at 40 ns. The SDC drives each input from an ``sg13g2_buf_4`` and loads each output with 20 fF. Both clocks have 0.25 ns of setup and 0.05 ns of hold uncertainty, and ``scan_en`` and ``test_mode`` are held at 0 in the functional mode.
 
-The clocks in ``bestla_ilp_func.sdc`` are ideal. With ideal clocks the timer takes the block's clock tree path off the timing view's arcs, so the budgets are met as stated. With propagated clocks, the timing view's arcs count from the block's clock pin, and your tree must then meet the insertion delay above. On run 017 the views meet every budget with at least 0.95 ns of setup slack (``rec_ready``) and 0.50 ns of hold slack at the slow corner, and 0.16 ns of hold slack at the fast corner (``runs/handoff-views-017.rst``).
+The clocks in ``bestla_ilp_func.sdc`` are ideal. With ideal clocks the timer takes the block's clock tree path off the timing view's arcs, so the budgets are met as stated. With propagated clocks, the timing view's arcs count from the block's clock pin, and your tree must then meet the insertion delay above. On run 021 the views meet every budget with at least 1.01 ns of setup slack (``rec_ready``) and 0.48 ns of hold slack at the slow corner, and 0.16 ns of hold slack at the fast corner (``runs/handoff-views-021.rst``). The views carry no driving cell on any port, so your own drivers' delay is counted once.
 
 Driver sequence
 ---------------
@@ -187,7 +187,7 @@ Scan is full, with eight chains. In scan shift both clock ports carry the 25 MHz
 
    * - Chain
      - Domain
-     - Length (runs 015 and 017, same scan netlist)
+     - Length (runs 015 to 021, same scan netlist)
    * - 0, 1, 3, 5
      - ``core_clk``
      - 1,655 each

@@ -1,7 +1,7 @@
 Release notes, Bestla-ILP 1.0 (not released)
 ============================================
 
-Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because the latest layout (run 017, commit a0484c6) misses the specification's clock insertion delay and skew, which the project's own check reads on sign-off's parasitics, and two decks of the kit's extra DRC rules did not end within sign-off's time-out, so DRC is not judged. These notes describe that layout and what stands between it and the release.
+Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because DRC has not been run on the latest layout (run 021, commit ff612be): every other sign-off check and every project check passed on it, and ``make signoff`` with the kit's extra DRC rules takes close to five hours. These notes describe that layout and what stands between it and the release.
 
 Delivered
 ---------
@@ -23,7 +23,7 @@ The tests are the self-checking testbench with its reference model (12 runs), th
 Figures
 -------
 
-Every figure comes from run 017 unless the table names another run.
+Every figure comes from run 021 unless the table names another run.
 
 .. list-table::
    :header-rows: 1
@@ -42,55 +42,54 @@ Every figure comes from run 017 unless the table names another run.
      - sign-off bench
    * - Setup slack, slow corner
      - at least 0
-     - +0.165 ns
+     - +0.350 ns
      - sign-off slack
    * - Hold slack, every corner and mode
      - at least 0
-     - +0.050 ns (``func``), +0.082 ns (``scan_shift``), fast corner
+     - +0.045 ns (``func``), +0.060 ns (``scan_shift``), fast corner
      - sign-off slack
    * - ``core_clk`` insertion and skew, slow corner
      - 2.7 ns, 0.6 ns
-     - 2.132 to 2.773 ns, 0.640 ns (both missed)
+     - 2.134 to 2.642 ns, 0.508 ns
      - ``scripts/own/clock_tree.tcl`` on sign-off's parasitics
    * - ``axi_clk`` insertion and skew, slow corner
      - 2.7 ns, 0.6 ns
-     - 2.094 to 2.340 ns, 0.246 ns
+     - 2.087 to 2.337 ns, 0.250 ns
      - ``scripts/own/clock_tree.tcl`` on sign-off's parasitics
    * - Clock pin slew, typical corner
      - 150 ps
-     - 106.6 ps, worst of 11,682 pins
+     - 104.3 ps, worst of 11,682 pins
      - sign-off clocks
    * - Static drop, VDD and VSS
      - 3 % each
-     - 0.13 % and 0.12 %
+     - 0.13 % and 0.11 %
      - sign-off ir
    * - Full-load power, typical corner
      - reported
-     - 14.185 mW
+     - 14.109 mW
      - ``make power``
    * - Full-load power, slow corner
      - reported
-     - 11.976 mW
+     - 11.911 mW
      - ``make power``
    * - Partial-load power (control off)
      - at most 55 % of full load
-     - 52.71 %
+     - 52.73 %
      - ``scripts/own/power_ratio.sh``
    * - Idle standard-cell power
      - at most 15 % of full load
-     - 13.71 %
+     - 13.53 %
      - ``scripts/own/power_ratio.sh``
    * - DRC, main and extra rules
      - no marker
-     - main rules and four of six extra-rule decks: no marker; decks extra0 and extra4 timed out after 180 minutes
-     - ``make signoff``
+     - not run on run 021; on run 017's layout, no marker over the main rules and all six extra-rule decks
+     - ``make signoff`` of commit 1889a59 (run 017)
 
 Not signed off
 --------------
 
-These items stand open in ``signoff/pending``:
+This item stands open in ``signoff/pending``:
 
-- The ``core_clk`` insertion delay is 2.773 ns against 2.7 ns and its skew 0.640 ns against 0.6 ns at the slow corner, read on sign-off's parasitics. The latest pins are ``u_write`` stage words below clock nets of over 700 um with several loads, which route up to 0.15 ns slower each than the estimate that the tree's balance step reads (``runs/016-clock-estimate.rst``). On the flow's own extraction, which the check read until run 015, run 015's layout read 2.673 ns and 0.600 ns.
-- DRC with the kit's extra rules: decks extra0 (181 rules) and extra4 (the latch-up rules LU.c and LU.c1) did not end within sign-off's time-out of 180 minutes. Every other deck, the main rules included, gave no marker. ``signoff/bestla_ilp.toml`` now sets ``patience = 3``, which gives each deck 540 minutes.
+- DRC on the run 021 layout, main and extra rules. It was not run: on run 017's layout the two slowest decks of the extra rules took 3 hours 47 minutes and 4 hours 25 minutes, and DRC 4 hours 41 minutes in all (``runs/017-hold-clock-derate.rst``). Run 021 differs from run 017 in its clock tree (three padding buffers out, three buffers stepped up), 17 buffers of the touch-up and a new route of every net.
 
-``make signoff`` ran from a clean clone of commit a0484c6 and gave SIGNOFF FAIL: slack, only on its pending row for run 015's hold miss, which that commit still held, and drc open on the two decks that timed out; every other check passed in both modes, and its ``--record`` step wrote ``runs/signoff.csv``. Of the project's own checks, only the clock tree check failed, as above. ``signoff run --release`` was not run, since no release is made.
+On run 017's layout, ``make signoff`` from a clean clone of commit 1889a59 gave SIGNOFF PASS in both modes, DRC with the extra rules included; the project's clock tree check failed on it (2.773 ns, 0.640 ns), which run 019's ECO closed. On run 021, ``signoff run --record --only`` with every check but drc ran from a clean clone of commit ff612be: all 28 checks that ran passed in both modes ``func`` and ``scan_shift`` (levels, faults and record were N/A: the block is flat, no fault run is listed, and a ``--record`` run writes its figures instead of comparing them), and the verdict was SIGNOFF PARTIAL, since drc did not run. Its ``--record`` step wrote ``runs/signoff.csv``. Every project check passed on run 021. ``signoff run --release`` was not run, since no release is made.

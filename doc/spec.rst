@@ -180,7 +180,7 @@ Full load is the workload: back-to-back macroblocks with residual prediction and
 Power
 ~~~~~
 
-The table gives the measured power of the run 017 layout (flow inputs of commit a0484c6) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``) from a clean clone of that commit. The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 52.7 % of full load against the limit of 55 %, and idle power 13.6 % (13.71 % of standard-cell power, as ``scripts/own/power_ratio.sh`` counts it against the limit of 15 %). Against run 015 (commit b18ddf1), whose table this one replaces, full load rose from 13.970 to 14.185 mW, most of it in combinational logic (2.179 to 2.355 mW), with the 1,632 more hold buffers of run 017's ECO (``runs/017-hold-clock-derate.rst``). Against run 011 (commit e7d8338), the clock network fell from 4.150 to 3.709 mW at full load and from 1.453 to 1.090 mW at idle, when the tree builder's branches, buf_16 buffers on the ungated registers among them, gave way to the project's own clusters with buffers sized by load (``runs/015-balance-margin.rst``).
+The table gives the measured power of the run 021 layout (commit ff612be) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``) in the run's worktree at that commit. The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 52.7 % of full load against the limit of 55 %, and idle power 13.4 % (13.53 % of standard-cell power, as ``scripts/own/power_ratio.sh`` counts it against the limit of 15 %). Against run 017 (commit a0484c6), whose table this one replaces, full load fell from 14.185 to 14.109 mW and idle from 1.929 to 1.893 mW, nearly all in the clock network (3.709 to 3.638 mW at full load, 1.090 to 1.054 mW at idle), with the three padding buffers that the ECO's clock balance took out above the stage words and two segment groups (``runs/019-routed-clock-balance.rst``). Against run 011 (commit e7d8338), the clock network fell from 4.150 to 3.638 mW at full load and from 1.453 to 1.054 mW at idle, when the tree builder's branches, buf_16 buffers on the ungated registers among them, gave way to the project's own clusters with buffers sized by load (``runs/015-balance-margin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -197,52 +197,52 @@ The table gives the measured power of the run 017 layout (flow inputs of commit 
      - Pins annotated
    * - Full load
      - typ_1p20V_25C
-     - 3.709
-     - 7.970
-     - 2.355
+     - 3.638
+     - 7.968
+     - 2.352
      - 0.132
      - 0.018
-     - 14.185
+     - 14.109
      - 100.0 %
      - 100.00 %
    * - Idle
      - typ_1p20V_25C
-     - 1.090
+     - 1.054
      - 0.812
-     - 0.009
+     - 0.010
      - 0.000
      - 0.018
-     - 1.929
-     - 13.6 %
+     - 1.893
+     - 13.4 %
      - 100.00 %
    * - Partial load, residual prediction control off
      - typ_1p20V_25C
-     - 2.139
-     - 4.087
-     - 1.223
+     - 2.104
+     - 4.085
+     - 1.224
      - 0.009
      - 0.018
-     - 7.476
+     - 7.440
      - 52.7 %
      - 100.00 %
    * - Partial load, residual prediction control on
      - typ_1p20V_25C
-     - 2.897
-     - 5.485
+     - 2.821
+     - 5.482
      - 1.426
      - 0.120
      - 0.018
-     - 9.945
-     - 70.1 %
+     - 9.868
+     - 69.9 %
      - 100.00 %
    * - Full load
      - slow_1p08V_125C
-     - 3.049
-     - 6.817
-     - 1.926
+     - 2.987
+     - 6.815
+     - 1.923
      - 0.099
      - 0.085
-     - 11.976
+     - 11.911
      - 84.4 %
      - 100.00 %
 
@@ -292,9 +292,9 @@ Clock structure
 
 ``clk`` and ``axi_clk`` enter in the middle of the south edge. A trunk runs to the core centre, where the unit gates sit, and balanced branches reach every flop and SRAM clock pin. Insertion delay is at most 2.7 ns at the slow corner on both clocks, with skew within 0.6 ns, because the chip balances this block against its neighbours on the same tree. The far corners lie about 1,040 + 1,480 = 2,520 um (Manhattan) from the clock entry, so the tree is budgeted level by level: a placed spine of strong buffers with hops of 400 to 500 um (about 1.3 ns), at most two gates on any path and only one beyond 1.6 mm from the entry, and about 0.4 ns of leaf buffering. With the port buffer and the gates that comes to about 2.5 ns with the 5 % late derate. The derated insertion is estimated from placed positions before the tree is built, and the structure is changed if it exceeds 2.5 ns (review finding R9). An SRAM clock pin may lead its capture register by up to 0.3 ns to help the read path. The tree is balanced so that each SRAM clock pin leads the registers by about 0.2 ns, which also eases the macro's hold time of 0.91 ns at its inputs (run 006 missed hold there by 0.235 ns with the SRAM clock 0.37 ns late).
 
-Clock power is paid in every load, and at run 009 it was half of full-load power (9.61 of 20.00 mW) and most of idle power, because every tree buffer was a buf_16 and the balance padding sat above the first-level gates. The tree is therefore built as follows. Each lower gate is placed at the centroid of its sinks and fed from a buffer beside its parent gate. Below the gates, ``flow/cts.tcl`` builds the branches itself, and the tree builder (TritonCTS) builds only ``axi_clk``: the sinks of a gate, or of the ungated registers, are grouped into leaves of at most eight sinks, as few as can be, each cut where the halves' spans are least and cut again while the half-perimeter of its sinks' box exceeds 200 um; a buffer sits at each leaf's centroid, and leaf buffers are grouped the same way until the gate drives at most eight. The tree builder's leaves had spanned up to 800 um, and the fewest leaves alone up to 1,200 um, where a stage word's registers lie scattered over the upsampler; such a leaf broke the clock pin slew limit of 150 ps at the typical corner (runs 012 and 013). Every clock buffer is then sized by its load, from buf_1 to buf_16, for at most 0.15 ns of slew at the slow corner on leaf nets, 0.1 ns inside gated branches and 0.08 ns on the trunk, in two passes, since one pass left gate drivers at drive 8 (run 014). Early branches are padded into a window 0.25 ns wide that ends 0.1 ns below the latest sink, never above a first-level gate, so that padding toggles only while its gate is open. The window ends below the latest sink because padded branches come out about 0.2 ns later on the routed layout than the estimate puts them (run 014). The ungated registers have a branch of their own with small buffers. A gate whose registers spread over a wide area hangs from the root clock rather than below its unit gate (the row-select, stage-1 and beat-data gates of the upsampler), because below the unit gate such a branch came in 0.5 ns later than the estimate (run 011). The budget above holds at estimate level and not on the routed layout: read on sign-off's slow-corner parasitics, run 017's tree reaches 2.773 ns with 0.640 ns of skew. The branches of the scattered gated groups (``u_write`` stage words, upsampler segment sets) hang below clock nets of over 700 um with three or more loads, each of which routes up to 0.15 ns slower than the placement or global-route estimate that the balance reads, so those branches come out latest, and one of them spread over 0.455 ns by itself on run 015 (``runs/016-clock-estimate.rst``). Those groups need a tree below their gates whose nets stay short without adding levels; that is open.
+Clock power is paid in every load, and at run 009 it was half of full-load power (9.61 of 20.00 mW) and most of idle power, because every tree buffer was a buf_16 and the balance padding sat above the first-level gates. The tree is therefore built as follows. Each lower gate is placed at the centroid of its sinks and fed from a buffer beside its parent gate. Below the gates, ``flow/cts.tcl`` builds the branches itself, and the tree builder (TritonCTS) builds only ``axi_clk``: the sinks of a gate, or of the ungated registers, are grouped into leaves of at most eight sinks, as few as can be, each cut where the halves' spans are least and cut again while the half-perimeter of its sinks' box exceeds 200 um; a buffer sits at each leaf's centroid, and leaf buffers are grouped the same way until the gate drives at most eight. The tree builder's leaves had spanned up to 800 um, and the fewest leaves alone up to 1,200 um, where a stage word's registers lie scattered over the upsampler; such a leaf broke the clock pin slew limit of 150 ps at the typical corner (runs 012 and 013). Every clock buffer is then sized by its load, from buf_1 to buf_16, for at most 0.15 ns of slew at the slow corner on leaf nets, 0.1 ns inside gated branches and 0.08 ns on the trunk, in two passes, since one pass left gate drivers at drive 8 (run 014). Early branches are padded into a window 0.25 ns wide that ends 0.1 ns below the latest sink, never above a first-level gate, so that padding toggles only while its gate is open. The window ends below the latest sink because padded branches come out about 0.2 ns later on the routed layout than the estimate puts them (run 014). The ungated registers have a branch of their own with small buffers. A gate whose registers spread over a wide area hangs from the root clock rather than below its unit gate (the row-select, stage-1 and beat-data gates of the upsampler), because below the unit gate such a branch came in 0.5 ns later than the estimate (run 011). The budget above holds at estimate level and not on the routed layout as the tree stage leaves it: read on sign-off's slow-corner parasitics, run 017's tree reached 2.773 ns with 0.640 ns of skew. The branches of the scattered gated groups (``u_write`` stage words, upsampler segment sets) hang below clock nets of over 700 um with three or more loads, each of which routes up to 0.15 ns slower than the placement or global-route estimate that the balance reads, so the balance padded branches that came out latest, and one of them spread over 0.455 ns by itself on run 015 (``runs/016-clock-estimate.rst``). The ECO therefore balances the tree again on the extracted wires of the first route (``flow/eco.tcl``): it takes padding cells out above every sink later than 2.55 ns, as far as the earliest sink below each allows with 0.5 ns of skew, and then steps up the clock buffer nearest each sink still late. On run 019 that took out three single padding buffers above the stage words and two segment groups and stepped up three buffers, and the tree read 2.134 to 2.642 ns with 0.508 ns of skew on sign-off's parasitics of run 020's final layout (``runs/019-routed-clock-balance.rst``). The spread inside the scattered branches stays (0.339 ns below the stage words' padding buffer on run 019's first route, 1,872 sinks); it is what limits the tree.
 
 Timing closure
 ~~~~~~~~~~~~~~
 
-Timing is repaired twice. After the tree, the SDC is read again, slew and capacitance are repaired with 20 % margin, and setup and hold are repaired at the slow and fast corners with 0.1 ns margin on placement parasitics. After detailed routing, ``flow/eco.tcl`` estimates every net from placement, then reads the routed layout's parasitics over it, extracted with the kit's rules and scaled by 1.12 for the slow corner and 0.88 for the fast one as sign-off does, so that only nets the repair changes keep an estimate. It repairs slew and capacitance with 25 % margin, setup with 0.3 ns and hold with 0.1 ns, with hold repaired under clock derates of 0.90 early and 1.10 late, so that connections between branches that part early get more margin, since the second route moves clock arrivals by up to 0.14 ns (run 017). It legalizes only new and resized cells and hands the design to global and detailed routing again. The setup margin covers the change of wiring in that second route. Run 006 showed why the second repair is needed: placement parasitics had promised +0.27 ns of setup, and the routed layout missed it by 0.26 ns on a select net whose drivers had stayed small (runs 007 to 009 record the steps since).
+Timing is repaired twice. After the tree, the SDC is read again, slew and capacitance are repaired with 20 % margin, and setup and hold are repaired at the slow and fast corners with 0.1 ns margin on placement parasitics. After detailed routing, ``flow/eco.tcl`` estimates every net from placement, then reads the routed layout's parasitics over it, extracted with the kit's rules and scaled by 1.12 for the slow corner and 0.88 for the fast one as sign-off does, so that only nets the repair changes keep an estimate. It repairs slew and capacitance with 25 % margin, setup with 0.3 ns and hold with 0.1 ns, with hold repaired under clock derates of 0.90 early and 1.10 late, so that connections between branches that part early get more margin, since the second route moves clock arrivals by up to 0.14 ns (run 017). It legalizes only new and resized cells and hands the design to global and detailed routing again. The setup margin covers the change of wiring in that second route. The second route can still take a net a long way round, which no margin on the first route covers (run 019: one BIST read net doubled its capacitance and broke its slew limit), so the final stage reads the final wires once more (``flow/touchup.tcl``): it repairs any net over its slew or capacitance limit with 10 % margin and routes the changed nets again (``runs/020-final-touchup.rst``). Run 006 showed why the second repair is needed: placement parasitics had promised +0.27 ns of setup, and the routed layout missed it by 0.26 ns on a select net whose drivers had stayed small (runs 007 to 009 record the steps since).

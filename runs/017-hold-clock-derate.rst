@@ -91,3 +91,15 @@ Own checks
 Scan shift through all eight chains (1,655, 1,655, 1,656, 1,655, 1,656, 1,655, 1,656 and 94 registers), the four-state simulation, utilization (52.63 % at floorplan, 54.78 % placed) and the TopMetal2 spacing passed. The clock tree check, which ``make signoff`` runs last on sign-off's SPEF, failed with the figures above (it was also run by hand on the same SPEF while DRC went on, with the same result).
 
 The hold miss is closed with 0.050 ns left at the fast corner, as sign-off reads it, for 1,632 more hold buffers than run 015, 0.055 ns of setup slack and 0.215 mW of full-load power. The clock tree is run 015's, so the insertion and skew misses stand as run 016 measured them; the small differences come from the second route.
+
+Sign-off with patience 3
+------------------------
+
+``make signoff NUM_CORES=8`` ran again on this layout from a clean clone of commit 1889a59, whose ``signoff/bestla_ilp.toml`` sets ``patience = 3`` and whose ``signoff/pending`` holds only the clock tree row (a project key), with ``build/flow`` linked to the run's cache. DRC ran to its end this time and gave no marker over the main rules and all six decks of the extra rules:
+
+::
+
+   PASS  drc          3 of 3 items passed, 16882 s
+   SIGNOFF PASS bestla_ilp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Deck extra0 took 13,617 s (3 hours 47 minutes) and extra4 (LU.c and LU.c1) 15,882 s (4 hours 25 minutes), each in KLayout's flat mode on one thread; run 011's layout had passed every deck in 108 minutes, and why these two decks now take over twice as long was not found. The sign-off command passed in both modes; the ``--record`` step wrote the same 17 figures. The project's clock tree check, which ``make signoff`` runs last, failed as before (``core_clk`` 2.773 ns, skew 0.640 ns), and every other own check passed. This is the first SIGNOFF PASS of the design; the layout that it passed is not the project's layout any more, since run 019 changed the clock tree and run 021 is the layout of record.

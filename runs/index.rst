@@ -183,7 +183,7 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0
      - +0.050 (sign-off, fast)
      - 0
-     - main rules and 4 of 6 extra decks: 0 markers; 2 extra decks timed out
+     - 0 markers, main and extra rules (``make signoff`` of 1889a59, 4 h 41 min; SIGNOFF PASS); the first sign-off had timed out on 2 extra decks
      - 1,241,900 (sign-off)
      - ``017-hold-clock-derate.rst``
    * - 018
@@ -196,3 +196,33 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - not run
      - 
      - ``018-legalized-balance.rst``
+   * - 019
+     - a20ba4e
+     - run 017's route, ECO with the clock tree balanced again on the extracted wires, GDS; sign-off's parasitics and slack, then ``make signoff`` stopped at ``electrical``
+     - +0.330 (sign-off)
+     - 0
+     - +0.041 (sign-off, fast)
+     - 0
+     - not judged (stopped)
+     - 
+     - ``019-routed-clock-balance.rst``
+   * - 020
+     - d78355b
+     - run 019's ECO, touch-up of the final wires, GDS; ``make signoff`` stopped at ``routing`` (patch wires lost)
+     - +0.350 (touch-up)
+     - 0
+     - +0.045 (touch-up, fast)
+     - 0
+     - not judged (stopped)
+     - 
+     - ``020-final-touchup.rst``
+   * - 021
+     - ff612be
+     - run 019's ECO, touch-up writing before its extraction, GDS; sign-off of every check but drc
+     - +0.350 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 0
+     - not judged
+     - 1,244,200 (sign-off)
+     - ``021-touchup-patches.rst``

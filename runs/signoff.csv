@@ -3,16 +3,16 @@ bestla_ilp,bench_cycles_per_mb,197
 bestla_ilp,bench_motion_latency,4
 bestla_ilp,bench_traffic_end_ns,105797
 bestla_ilp,bench_traffic_start_ns,355
-bestla_ilp,cell_area_um2,1.2419e+06
+bestla_ilp,cell_area_um2,1.24417e+06
 bestla_ilp,core_area_um2,3.3684e+06
 bestla_ilp,die_area_um2,3.45077e+06
 bestla_ilp,excepted_endpoints,2250
 bestla_ilp,exceptions,6
-bestla_ilp,hold_slack_ns,0.049869
+bestla_ilp,hold_slack_ns,0.044629
 bestla_ilp,max_delays_ns,8.333
 bestla_ilp,period_ns,8.333
-bestla_ilp,power_mw,13.8221
-bestla_ilp,setup_slack_ns,0.165487
+bestla_ilp,power_mw,13.7709
+bestla_ilp,setup_slack_ns,0.35006
 bestla_ilp,synth_cells,41828
 bestla_ilp,timed_endpoints,51298
-bestla_ilp,wire_length_um,5.05912e+06
+bestla_ilp,wire_length_um,5.06218e+06
