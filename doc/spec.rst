@@ -292,7 +292,7 @@ Clock structure
 
 ``clk`` and ``axi_clk`` enter in the middle of the south edge. A trunk runs to the core centre, where the unit gates sit, and balanced branches reach every flop and SRAM clock pin. Insertion delay is at most 2.7 ns at the slow corner on both clocks, with skew within 0.6 ns, because the chip balances this block against its neighbours on the same tree. The far corners lie about 1,040 + 1,480 = 2,520 um (Manhattan) from the clock entry, so the tree is budgeted level by level: a placed spine of strong buffers with hops of 400 to 500 um (about 1.3 ns), at most two gates on any path and only one beyond 1.6 mm from the entry, and about 0.4 ns of leaf buffering. With the port buffer and the gates that comes to about 2.5 ns with the 5 % late derate. The derated insertion is estimated from placed positions before the tree is built, and the structure is changed if it exceeds 2.5 ns (review finding R9). An SRAM clock pin may lead its capture register by up to 0.3 ns to help the read path. The tree is balanced so that each SRAM clock pin leads the registers by about 0.2 ns, which also eases the macro's hold time of 0.91 ns at its inputs (run 006 missed hold there by 0.235 ns with the SRAM clock 0.37 ns late).
 
-Clock power is paid in every load, and at run 009 it was half of full-load power (9.61 of 20.00 mW) and most of idle power, because every tree buffer was a buf_16 and the balance padding sat above the first-level gates. The tree is therefore built as follows. Each lower gate is placed at the centroid of its sinks and fed from a buffer beside its parent gate. Below the gates, ``flow/cts.tcl`` builds the branches itself, and the tree builder (TritonCTS) builds only ``axi_clk``: the sinks of a gate, or of the ungated registers, are grouped into leaves of at most eight sinks, as few as can be, each cut where the halves' spans are least and cut again while the half-perimeter of its sinks' box exceeds 200 um; a buffer sits at each leaf's centroid, and leaf buffers are grouped the same way until the gate drives at most eight. The tree builder's leaves had spanned up to 800 um, and the fewest leaves alone up to 1,200 um, where a stage word's registers lie scattered over the upsampler; such a leaf broke the clock pin slew limit of 150 ps at the typical corner (runs 012 and 013). Every clock buffer is then sized by its load, from buf_1 to buf_16, for at most 0.15 ns of slew at the slow corner on leaf nets, 0.1 ns inside gated branches and 0.08 ns on the trunk, in two passes, since one pass left gate drivers at drive 8 (run 014). Early branches are padded into a window 0.25 ns wide that ends 0.1 ns below the latest sink, never above a first-level gate, so that padding toggles only while its gate is open. The window ends below the latest sink because padded branches come out about 0.2 ns later on the routed layout than the estimate puts them (run 014). The ungated registers have a branch of their own with small buffers. A gate whose registers spread over a wide area hangs from the root clock rather than below its unit gate (the row-select, stage-1 and beat-data gates of the upsampler), because below the unit gate such a branch came in 0.5 ns later than the estimate (run 011). The budget above holds at estimate level and not on the routed layout as the tree stage leaves it: read on sign-off's slow-corner parasitics, run 017's tree reached 2.773 ns with 0.640 ns of skew. The branches of the scattered gated groups (``u_write`` stage words, upsampler segment sets) hang below clock nets of over 700 um with three or more loads, each of which routes up to 0.15 ns slower than the placement or global-route estimate that the balance reads, so the balance padded branches that came out latest, and one of them spread over 0.455 ns by itself on run 015 (``runs/016-clock-estimate.rst``). The ECO therefore balances the tree again on the extracted wires of the first route (``flow/eco.tcl``): it takes padding cells out above every sink later than 2.55 ns, as far as the earliest sink below each allows with 0.5 ns of skew, and then steps up the clock buffer nearest each sink still late. On run 019 that took out three single padding buffers above the stage words and two segment groups and stepped up three buffers, and the tree read 2.134 to 2.642 ns with 0.508 ns of skew on sign-off's parasitics of run 020's final layout (``runs/019-routed-clock-balance.rst``). The spread inside the scattered branches stays (0.339 ns below the stage words' padding buffer on run 019's first route, 1,872 sinks); it is what limits the tree.
+Clock power is paid in every load, and at run 009 it was half of full-load power (9.61 of 20.00 mW) and most of idle power, because every tree buffer was a buf_16 and the balance padding sat above the first-level gates. The tree is therefore built as follows. Each lower gate is placed at the centroid of its sinks and fed from a buffer beside its parent gate. Below the gates, ``flow/cts.tcl`` builds the branches itself, and the tree builder (TritonCTS) builds only ``axi_clk``: the sinks of a gate, or of the ungated registers, are grouped into leaves of at most eight sinks, as few as can be, each cut where the halves' spans are least and cut again while the half-perimeter of its sinks' box exceeds 200 um; a buffer sits at each leaf's centroid, and leaf buffers are grouped the same way until the gate drives at most eight. The tree builder's leaves had spanned up to 800 um, and the fewest leaves alone up to 1,200 um, where a stage word's registers lie scattered over the upsampler; such a leaf broke the clock pin slew limit of 150 ps at the typical corner (runs 012 and 013). Every clock buffer is then sized by its load, from buf_1 to buf_16, for at most 0.15 ns of slew at the slow corner on leaf nets, 0.1 ns inside gated branches and 0.08 ns on the trunk, in two passes, since one pass left gate drivers at drive 8 (run 014). Early branches are padded into a window 0.25 ns wide that ends 0.1 ns below the latest sink, never above a first-level gate, so that padding toggles only while its gate is open. The window ends below the latest sink because padded branches come out about 0.2 ns later on the routed layout than the estimate puts them (run 014). The ungated registers have a branch of their own with small buffers. A gate whose registers spread over a wide area hangs from the root clock rather than below its unit gate (the row-select, stage-1 and beat-data gates of the upsampler), because below the unit gate such a branch came in 0.5 ns later than the estimate (run 011). The budget above holds at estimate level and not on the routed layout as the tree stage leaves it: read on sign-off's slow-corner parasitics, run 017's tree reached 2.773 ns with 0.640 ns of skew. The branches of the scattered gated groups (``u_write`` stage words, upsampler segment sets) hang below clock nets of over 700 um with three or more loads, each of which routes up to 0.15 ns slower than the placement or global-route estimate that the balance reads, so the balance padded branches that came out latest, and one of them spread over 0.455 ns by itself on run 015 (``runs/016-clock-estimate.rst``). The ECO therefore balances the tree again on the extracted wires of the first route (``flow/eco.tcl``): it takes padding cells out above every sink later than 2.55 ns, as far as the earliest sink below each allows with 0.5 ns of skew, and then steps up the clock buffer nearest each sink still late. On run 019 that took out three single padding buffers above the stage words and two segment groups and stepped up three buffers, and the tree read 2.134 to 2.642 ns with 0.508 ns of skew on sign-off's parasitics of run 021's final layout (``runs/019-routed-clock-balance.rst``). The spread inside the scattered branches stays (0.339 ns below the stage words' padding buffer on run 019's first route, 1,872 sinks); it is what limits the tree.
 
 Timing closure
 ~~~~~~~~~~~~~~
