@@ -31,7 +31,7 @@ Closed: setup, hold in both modes at every corner, slew, capacitance and fan-out
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone with an empty HOME at commit a0484c6 in 39 minutes, with other runs sharing the cores (15 minutes alone at commit e79fbdd); the later commits change the ECO, the final stage and the view writer, which `make ci` does not run, and documents, records, `runs/signoff.csv` and `signoff/pending`.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit ff612be in 33 minutes, with a fresh HOME and other runs sharing the cores (15 minutes alone at commit e79fbdd); the later commits change only documents, records and `signoff/pending`.
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
