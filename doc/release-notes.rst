@@ -1,7 +1,7 @@
-Release notes, Bestla-ILP 1.0 (not released)
-============================================
+Release notes, Bestla-ILP 1.0 (candidate)
+=========================================
 
-Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. It is not released, because DRC has not been run on the latest layout (run 021, commit ff612be): every other sign-off check and every project check passed on it, and ``make signoff`` with the kit's extra DRC rules takes close to five hours. These notes describe that layout and what stands between it and the release.
+Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. The commit that carries these notes as a candidate is the one that ``make signoff`` and ``signoff run --release`` run on; the commit after it writes down their results. Until then it is not released, because DRC has not been run on the latest layout (run 021, commit ff612be): every other sign-off check and every project check passed on it, and ``make signoff`` with the kit's extra DRC rules takes close to five hours. These notes describe that layout and what stands between it and the release.
 
 Delivered
 ---------

@@ -6,7 +6,7 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. The figures below come from run 021 (commit ff612be: run 015's database up to detailed routing, whose flow inputs are those of commit b18ddf1; the ECO of commit a20ba4e, which balances the clock tree again on the routed wires; the final stage with the touch-up of commit ff612be) unless a row names another run (`runs/019-routed-clock-balance.rst`, `runs/020-final-touchup.rst`, `runs/021-touchup-patches.rst`). Sign-off ran on run 021 from a clean clone of commit ff612be with the flow stages taken from the build cache on matching input hashes, with every check but drc (`signoff run --record --only ...`): all 28 checks that ran passed in both modes `func` and `scan_shift` (levels, faults and record were N/A: the block is flat, no fault run is listed, and a `--record` run writes its figures instead of comparing them), and the verdict was SIGNOFF PARTIAL, since drc did not run. Its `--record` step wrote `runs/signoff.csv`. DRC was not run on this layout: the two slowest decks of the kit's extra rules take close to four hours each on these layouts (on run 017's layout, in `make signoff` of commit 1889a59, decks extra0 and extra4 passed with no marker after 3 hours 47 minutes and 4 hours 25 minutes, and DRC took 4 hours 41 minutes in all; that `make signoff` gave SIGNOFF PASS for run 017's layout, whose only miss was the project's clock tree check), and `make signoff` of run 021, about five hours, has not been run yet. Every project check passes on run 021, the clock tree among them: `core_clk` reads 2.134 to 2.642 ns with 0.508 ns of skew on sign-off's slow parasitics, within the limits of 2.7 ns and 0.6 ns that runs 011 to 018 missed. `signoff/pending` holds the DRC row.
+The design is **not signed off** yet. This commit is the candidate for release 1.0: `make signoff` from a clean clone of it, with DRC and the kit's extra rules, and `signoff run signoff/bestla_ilp.toml --release` run on it, and the commit that follows writes down their results as they came; until then the figures below stand as they were before it. The figures below come from run 021 (commit ff612be: run 015's database up to detailed routing, whose flow inputs are those of commit b18ddf1; the ECO of commit a20ba4e, which balances the clock tree again on the routed wires; the final stage with the touch-up of commit ff612be) unless a row names another run (`runs/019-routed-clock-balance.rst`, `runs/020-final-touchup.rst`, `runs/021-touchup-patches.rst`). Sign-off ran on run 021 from a clean clone of commit ff612be with the flow stages taken from the build cache on matching input hashes, with every check but drc (`signoff run --record --only ...`): all 28 checks that ran passed in both modes `func` and `scan_shift` (levels, faults and record were N/A: the block is flat, no fault run is listed, and a `--record` run writes its figures instead of comparing them), and the verdict was SIGNOFF PARTIAL, since drc did not run. Its `--record` step wrote `runs/signoff.csv`. DRC was not run on this layout: the two slowest decks of the kit's extra rules take close to four hours each on these layouts (on run 017's layout, in `make signoff` of commit 1889a59, decks extra0 and extra4 passed with no marker after 3 hours 47 minutes and 4 hours 25 minutes, and DRC took 4 hours 41 minutes in all; that `make signoff` gave SIGNOFF PASS for run 017's layout, whose only miss was the project's clock tree check), and `make signoff` of run 021, about five hours, has not been run yet. Every project check passes on run 021, the clock tree among them: `core_clk` reads 2.134 to 2.642 ns with 0.508 ns of skew on sign-off's slow parasitics, within the limits of 2.7 ns and 0.6 ns that runs 011 to 018 missed. `signoff/pending` is empty at this commit, so that `make signoff` judges DRC as an open check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
