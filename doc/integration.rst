@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 021 layout (``runs/021-touchup-patches.rst``), which is not signed off: every sign-off check but DRC passed on it, and DRC, which takes close to five hours with the kit's extra rules, has not been run on it yet.
+``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 021 layout (``runs/021-touchup-patches.rst``), which is release 1.0 (commit 8a08ab6): ``make signoff`` and ``signoff run --release`` gave SIGNOFF PASS on it (``runs/release-1.0.rst``).
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
-Release notes, Bestla-ILP 1.0 (candidate)
-=========================================
+Release notes, Bestla-ILP 1.0
+=============================
 
-Bestla-ILP 1.0 is to be the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. The commit that carries these notes as a candidate is the one that ``make signoff`` and ``signoff run --release`` run on; the commit after it writes down their results. Until then it is not released, because DRC has not been run on the latest layout (run 021, commit ff612be): every other sign-off check and every project check passed on it, and ``make signoff`` with the kit's extra DRC rules takes close to five hours. These notes describe that layout and what stands between it and the release.
+Bestla-ILP 1.0 is the inter-layer block ``bestla_ilp`` of a spatially scalable video decoder, one flat block on IHP SG13G2 at 120 MHz with five 512x64 SRAMs, for two 1080p30 streams. The release is commit 8a08ab6, whose layout is run 021's (commit ff612be's flow inputs). ``make signoff`` from a clean clone of that commit gave SIGNOFF PASS in both modes ``func`` and ``scan_shift``, DRC with the kit's extra rules included, and every project check passed beside it; ``signoff run signoff/bestla_ilp.toml --release`` at the same commit gave SIGNOFF PASS (``runs/release-1.0.rst``). These notes were written in the commit after the release, with those results as they came.
 
 Delivered
 ---------
@@ -23,7 +23,7 @@ The tests are the self-checking testbench with its reference model (12 runs), th
 Figures
 -------
 
-Every figure comes from run 021 unless the table names another run.
+Every figure comes from run 021 at commit 8a08ab6 (``make signoff``, or the tool the table names).
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +82,19 @@ Every figure comes from run 021 unless the table names another run.
      - ``scripts/own/power_ratio.sh``
    * - DRC, main and extra rules
      - no marker
-     - not run on run 021; on run 017's layout, no marker over the main rules and all six extra-rule decks
-     - ``make signoff`` of commit 1889a59 (run 017)
+     - no marker, main rules and all six extra-rule decks
+     - ``make signoff`` of commit 8a08ab6 (run 021)
 
-Not signed off
---------------
+Sign-off
+--------
 
-This item stands open in ``signoff/pending``:
+- ``make signoff`` of commit 8a08ab6, from a clean clone with an empty ``build/`` link whose ``flow`` folder was linked to run 021's build cache (every flow stage skipped on matching input hashes), ran for 3 hours 56 minutes: SIGNOFF PASS, 29 checks passed (N/A: frozen and rebuilt, none configured; levels, the block is flat; faults, none listed; record, a ``--record`` run writes its figures). DRC gave no marker over the main rules and all six extra-rule decks in 3 hours 53 minutes; density was not checked and the SRAMs are black boxes to DRC. Its ``--record`` step wrote the same figures as are committed in ``runs/signoff.csv``. The project's own checks passed beside it: four-state, scan shift through the eight chains, utilization, TopMetal2 spacing, power ratios and, last, the clock tree on sign-off's parasitics.
+- ``signoff run signoff/bestla_ilp.toml --release`` at the same commit, from a second clean clone: SIGNOFF PASS, 30 checks passed, ``record`` among them; it leaves the kit's extra DRC rules out for a block of over 10,000 cells.
+- ``signoff/pending`` is empty.
 
-- DRC on the run 021 layout, main and extra rules. It was not run: on run 017's layout the two slowest decks of the extra rules took 3 hours 47 minutes and 4 hours 25 minutes, and DRC 4 hours 41 minutes in all (``runs/017-hold-clock-derate.rst``). Run 021 differs from run 017 in its clock tree (three padding buffers out, three buffers stepped up), 17 buffers of the touch-up and a new route of every net.
+Not done
+--------
 
-On run 017's layout, ``make signoff`` from a clean clone of commit 1889a59 gave SIGNOFF PASS in both modes, DRC with the extra rules included; the project's clock tree check failed on it (2.773 ns, 0.640 ns), which run 019's ECO closed. On run 021, ``signoff run --record --only`` with every check but drc ran from a clean clone of commit ff612be: all 28 checks that ran passed in both modes ``func`` and ``scan_shift`` (levels, faults and record were N/A: the block is flat, no fault run is listed, and a ``--record`` run writes its figures instead of comparing them), and the verdict was SIGNOFF PARTIAL, since drc did not run. Its ``--record`` step wrote ``runs/signoff.csv``. Every project check passed on run 021. ``signoff run --release`` was not run, since no release is made.
+- The flow was not rebuilt from an empty cache at the release commit; the layout is built from run 015's database up to detailed routing, run 019's ECO and run 021's final stage, whose input hashes the cache matched.
+- The SRAM power figures rest on the SRAM's own Liberty power and are estimates (``doc/spec.rst``, Power).
+- The cause of the two slow extra-rule DRC decks (3 hours 15 minutes and 3 hours 37 minutes on this layout) was not looked for.

@@ -180,7 +180,7 @@ Full load is the workload: back-to-back macroblocks with residual prediction and
 Power
 ~~~~~
 
-The table gives the measured power of the run 021 layout (commit ff612be) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``) in the run's worktree at that commit. The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 52.7 % of full load against the limit of 55 %, and idle power 13.4 % (13.53 % of standard-cell power, as ``scripts/own/power_ratio.sh`` counts it against the limit of 15 %). Against run 017 (commit a0484c6), whose table this one replaces, full load fell from 14.185 to 14.109 mW and idle from 1.929 to 1.893 mW, nearly all in the clock network (3.709 to 3.638 mW at full load, 1.090 to 1.054 mW at idle), with the three padding buffers that the ECO's clock balance took out above the stage words and two segment groups (``runs/019-routed-clock-balance.rst``). Against run 011 (commit e7d8338), the clock network fell from 4.150 to 3.638 mW at full load and from 1.453 to 1.054 mW at idle, when the tree builder's branches, buf_16 buffers on the ungated registers among them, gave way to the project's own clusters with buffers sized by load (``runs/015-balance-margin.rst``).
+The table gives the measured power of the run 021 layout (commit ff612be) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``) in the run's worktree at that commit. ``make power`` in a clean clone of the release commit 8a08ab6, whose layout is the same, gave the same figures (``runs/release-1.0.rst``). The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 52.7 % of full load against the limit of 55 %, and idle power 13.4 % (13.53 % of standard-cell power, as ``scripts/own/power_ratio.sh`` counts it against the limit of 15 %). Against run 017 (commit a0484c6), whose table this one replaces, full load fell from 14.185 to 14.109 mW and idle from 1.929 to 1.893 mW, nearly all in the clock network (3.709 to 3.638 mW at full load, 1.090 to 1.054 mW at idle), with the three padding buffers that the ECO's clock balance took out above the stage words and two segment groups (``runs/019-routed-clock-balance.rst``). Against run 011 (commit e7d8338), the clock network fell from 4.150 to 3.638 mW at full load and from 1.453 to 1.054 mW at idle, when the tree builder's branches, buf_16 buffers on the ungated registers among them, gave way to the project's own clusters with buffers sized by load (``runs/015-balance-margin.rst``).
 
 .. list-table::
    :header-rows: 1

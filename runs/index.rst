@@ -218,11 +218,11 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - ``020-final-touchup.rst``
    * - 021
      - ff612be
-     - run 019's ECO, touch-up writing before its extraction, GDS; sign-off of every check but drc
+     - run 019's ECO, touch-up writing before its extraction, GDS; sign-off of every check but drc; ``make signoff`` and ``signoff run --release`` of commit 8a08ab6, both SIGNOFF PASS
      - +0.350 (sign-off)
      - 0
      - +0.045 (sign-off, fast)
      - 0
-     - not judged
+     - 0 markers, main and extra rules (``make signoff`` of 8a08ab6)
      - 1,244,200 (sign-off)
-     - ``021-touchup-patches.rst``
+     - ``021-touchup-patches.rst``, ``release-1.0.rst``

@@ -6,7 +6,7 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 ## Status
 
-The design is **not signed off** yet. This commit is the candidate for release 1.0: `make signoff` from a clean clone of it, with DRC and the kit's extra rules, and `signoff run signoff/bestla_ilp.toml --release` run on it, and the commit that follows writes down their results as they came; until then the figures below stand as they were before it. The figures below come from run 021 (commit ff612be: run 015's database up to detailed routing, whose flow inputs are those of commit b18ddf1; the ECO of commit a20ba4e, which balances the clock tree again on the routed wires; the final stage with the touch-up of commit ff612be) unless a row names another run (`runs/019-routed-clock-balance.rst`, `runs/020-final-touchup.rst`, `runs/021-touchup-patches.rst`). Sign-off ran on run 021 from a clean clone of commit ff612be with the flow stages taken from the build cache on matching input hashes, with every check but drc (`signoff run --record --only ...`): all 28 checks that ran passed in both modes `func` and `scan_shift` (levels, faults and record were N/A: the block is flat, no fault run is listed, and a `--record` run writes its figures instead of comparing them), and the verdict was SIGNOFF PARTIAL, since drc did not run. Its `--record` step wrote `runs/signoff.csv`. DRC was not run on this layout: the two slowest decks of the kit's extra rules take close to four hours each on these layouts (on run 017's layout, in `make signoff` of commit 1889a59, decks extra0 and extra4 passed with no marker after 3 hours 47 minutes and 4 hours 25 minutes, and DRC took 4 hours 41 minutes in all; that `make signoff` gave SIGNOFF PASS for run 017's layout, whose only miss was the project's clock tree check), and `make signoff` of run 021, about five hours, has not been run yet. Every project check passes on run 021, the clock tree among them: `core_clk` reads 2.134 to 2.642 ns with 0.508 ns of skew on sign-off's slow parasitics, within the limits of 2.7 ns and 0.6 ns that runs 011 to 018 missed. `signoff/pending` is empty at this commit, so that `make signoff` judges DRC as an open check.
+The design is **signed off**, and this is **release 1.0**: commit 8a08ab6, the release candidate, whose layout is run 021's (commit ff612be: run 015's database up to detailed routing, whose flow inputs are those of commit b18ddf1; the ECO of commit a20ba4e, which balances the clock tree again on the routed wires; the final stage with the touch-up of commit ff612be). `make signoff` from a clean clone of 8a08ab6 gave **SIGNOFF PASS** in both modes `func` and `scan_shift` (29 passed; N/A: frozen and rebuilt, none configured; levels, the block is flat; faults, none listed; record, a `--record` run writes its figures instead of comparing them), DRC with the kit's main rules and all six extra-rule decks included, with no marker, and every project check beside it passed, the clock tree check last on sign-off's parasitics. `signoff run signoff/bestla_ilp.toml --release` at the same commit gave **SIGNOFF PASS** (30 passed; a release run leaves the extra DRC rules out for a block of over 10,000 cells, and `record` compared its figures with `runs/signoff.csv`). Both clones had an empty `build/` link whose `flow` folder was linked to run 021's build cache, and every flow stage was skipped on matching input hashes; the flow was not rebuilt from an empty cache for this sign-off (about seven hours). The figures below come from that `make signoff` run unless a row names another (`runs/release-1.0.rst`, `runs/021-touchup-patches.rst`, `runs/019-routed-clock-balance.rst`). `signoff/pending` is empty. Figures in this README come from commit 8a08ab6 (run 021's layout); later commits change only documents and records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,17 +21,17 @@ The design is **not signed off** yet. This commit is the candidate for release 1
 | Clock pin slew | 150 ps at the typical corner | 104.3 ps, worst of 11,682 pins | sign-off clocks, run 021 |
 | Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.134 to 2.642 ns, skew 0.508 ns; `axi_clk` 2.087 to 2.337 ns, skew 0.250 ns | `scripts/own/clock_tree.tcl` on sign-off's parasitics, run 021 |
 | Static IR drop | 3 % per rail | 1.55 mV (0.13 %) on VDD, 1.35 mV (0.11 %) on VSS | sign-off ir, run 021 |
-| DRC | no marker | not run on run 021; run 017's layout: main rules and all six extra-rule decks, no marker (4 hours 41 minutes) | `make signoff` of commit 1889a59 (run 017) |
+| DRC | no marker | no marker: main rules and all six extra-rule decks (3 hours 53 minutes) | `make signoff` of commit 8a08ab6, run 021 |
 | Full-load power, typical corner | (reported) | 14.109 mW (clock network 3.638 mW) | `make power`, run 021 |
 | Partial / full-load power | at most 55 % | 52.73 % | `scripts/own/power_ratio.sh`, run 021 |
 | Idle / full-load standard-cell power | at most 15 % | 13.53 % | `scripts/own/power_ratio.sh`, run 021 |
-| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | not passed: SIGNOFF PARTIAL (every check but drc ran, and all passed); drc not run on this layout | run 021 |
+| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | SIGNOFF PASS in both modes (`make signoff`); SIGNOFF PASS with `--release` | commit 8a08ab6, run 021 |
 
-Closed: setup, hold in both modes at every corner, slew, capacitance and fan-out, the clock pin slew, the clock insertion delay and skew, partial-load and idle power, the select path, the specification, interface and reference model, the 12-run testbench, coverage, mutants (four survivors, none of which can change a port, `tests/mutant_survivors.rst`), the FIFO proofs, equivalence, crossings, gate-level simulation, the power grid and its static drop, antennas, LVS, routing rules, scan, the four-state simulation and the hand-off views (`make views`, `make views-check`, `runs/handoff-views-021.rst`). Open: DRC on the run 021 layout (main and extra rules), which needs `make signoff` from a clean clone (about five hours), and with it release 1.0.
+Closed: setup, hold in both modes at every corner, slew, capacitance and fan-out, the clock pin slew, the clock insertion delay and skew, partial-load and idle power, the select path, the specification, interface and reference model, the 12-run testbench, coverage, mutants (four survivors, none of which can change a port, `tests/mutant_survivors.rst`), the FIFO proofs, equivalence, crossings, gate-level simulation, the power grid and its static drop, antennas, LVS, routing rules, scan, the four-state simulation and the hand-off views (`make views`, `make views-check`, `runs/handoff-views-021.rst`). DRC (main and extra rules) and release 1.0 are closed too (`runs/release-1.0.rst`). Open: nothing in `signoff/pending`. Not done: a rebuild of the flow from an empty cache at the release commit, and a search for the cause of the two slow extra-rule DRC decks (over three hours each on this layout).
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit ff612be in 33 minutes, with a fresh HOME and other runs sharing the cores (15 minutes alone at commit e79fbdd); the later commits change only documents, records and `signoff/pending`.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 8a08ab6 in 32 minutes, with a fresh HOME and an empty `build/` link, other runs sharing the cores (15 minutes alone at commit e79fbdd); the later commits change only documents and records.
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
@@ -44,7 +44,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the FIFO proof, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and global placement into `build/flow` |
 | `make final` | every stage to GDS, including the timing ECO and clock balance on the routed layout (`make eco`) and the touch-up of the final wires |
-| `make signoff` | the full sign-off in both modes beside the project's own checks on the final layout, then the clock tree check on sign-off's parasitics; about five hours, most of it in two decks of the kit's extra DRC rules |
+| `make signoff` | the full sign-off in both modes beside the project's own checks on the final layout, then the clock tree check on sign-off's parasitics; about four hours, most of it in two decks of the kit's extra DRC rules |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF a corner, netlists with and without supplies, SDC a mode) in `build/views`, then `make views-check`, which uses them as an integrator would |
 | `make power` | the power table of `doc/spec.rst` (Power): full, idle and both partial loads at the typical corner, and full load at the slow corner |
 
