@@ -4,15 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export NUM_CORES
 
-# STUB=1 builds the development stand-in instead of the design
-STUB ?= 0
-ifeq ($(STUB),1)
-BUILD := build/dev-stub/flow
-DESIGN_JSON := build/dev-stub/design.json
-else
 BUILD := build/flow
 DESIGN_JSON := design.json
-endif
 
 ROOT := $(CURDIR)
 RESULTS := $(BUILD)/results/ihp-sg13g2/bestla_ilp/base
@@ -39,7 +32,7 @@ FINAL_INPUTS = $(STAMPS)/eco flow/config.mk flow/touchup.tcl
 # Run a stage unless the hash of its inputs matches its stamp: $(1) stage, $(2) inputs, $(3) ORFS targets
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( (echo "$(NUM_CORES) $(STUB) $(2)"; cat $(2)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (echo "$(NUM_CORES) $(2)"; cat $(2)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged, skipped"; \
 	else \
