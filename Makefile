@@ -138,3 +138,12 @@ views-check:
 POWER_RUNS ?= workload idle partial partial_on
 power: final
 	scripts/power_table.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef $(POWER_RUNS)
+
+# Revision 3: the RES_PRED_COUNT change, made by ECO on release 1.0's final database
+REV3 := build/rev3
+.PHONY: rev3-sources
+rev3-sources:
+	@rm -rf $(REV3)/rtl $(REV3)/tb && mkdir -p $(REV3) && cp -r rtl tb $(REV3)/
+	@for patch in eco/rev3/*.patch; do \
+		echo "rev3: applying $$patch"; patch -s -p1 -d $(REV3) < $$patch || exit 1; \
+	done

@@ -219,7 +219,7 @@ The AXI4-Lite slave has 32-bit data and a 12-bit byte address, and runs on ``axi
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x494C, [15:8] 0x02, [7:0] ``LANES``
+     - [31:16] 0x494C, [15:8] revision: 0x02 in release 1.0, 0x03 from revision 3 (release 1.1); [7:0] ``LANES``
    * - 0x004
      - CTRL
      - WO, reads 0
@@ -244,6 +244,10 @@ The AXI4-Lite slave has 32-bit data and a 12-bit byte address, and runs on ``axi
      - PICTURE
      - RW, reset 0x1
      - [0] RES_PRED: 1 lets the macroblocks of the next picture use residual prediction, 0 states that none of them does
+   * - 0x01C
+     - RES_PRED_COUNT (revision 3 on; unmapped in revision 2)
+     - RO, reset 0
+     - [15:0] COUNT: macroblocks that have raised RES_PRED_ERROR since the count was last cleared, saturating at 0xFFFF
 
 Unmapped addresses and unused register bits read 0, and writes to them are ignored. Every response is OKAY. The write address and write data may arrive in either order or together, and one write and one read may be outstanding at a time. A write is performed in the cycle after the later of its two handshakes, and BVALID rises in the cycle after that. A read is performed in the cycle after its handshake, and RVALID rises in the cycle after that. If a read and a write are performed in the same cycle, the read returns the value from before the write. BVALID and RVALID stay high until the cycle in which BREADY and RREADY are high. Every input except BREADY and RREADY is registered before it is used, so the block cannot see a handshake until the cycle after it. Each of AWREADY, WREADY and ARREADY is therefore high for one cycle at a time, and while the slave is idle it is high every other cycle. Address bits 1:0 are ignored, and byte strobes apply to every register, the START and clear bits included.
 
@@ -262,6 +266,14 @@ A picture started with RES_PRED at 0 behaves as follows.
 - A macroblock whose first beat (as the block counts beats) has ``enh_res_pred`` at 1 is reconstructed as with ``enh_res_pred`` at 0, and it sets IRQ_STATUS.RES_PRED_ERROR. The bit is set when that beat is taken from the north FIFO, so always before the DONE of its picture. Nothing else changes.
 - The picture ends only when its last base residual block has been taken and discarded, in addition to the conditions of every picture. If the base source sends fewer blocks, the picture does not end: BUSY stays 1, a START is dropped and BIST mode is not entered until the last block arrives or the core is reset. A core reset ends the picture without DONE.
 - The motion path is not affected.
+
+RES_PRED_COUNT (revision 3 on) counts the RES_PRED_ERROR events, one for each macroblock that raises the bit. It lets the driver tell one stray macroblock from a picture whose slice flags were wrong. The rules are these.
+
+- The count goes up by one at each event that sets IRQ_STATUS.RES_PRED_ERROR or finds it set, whether or not the bit was already set and whether or not IRQ_ENABLE.RES_PRED_ERROR is set, and it stays at 0xFFFF once there. 16 bits hold every macroblock of the largest picture (4 x 64 x 255 = 65,280), so a picture counts in full if the count was cleared before it. Pictures add up until the count is cleared.
+- A write to IRQ_STATUS with bit 3 at 1 and ``s_axi_wstrb[0]`` at 1 clears the count together with the bit. An event in the cycle in which that write is performed leaves the count at 1, as it leaves the bit set. A write to RES_PRED_COUNT is ignored.
+- A read performed in the cycle of an event returns the count from before it, as a read performed in the cycle of a write does.
+- A register-domain reset clears the count, and an event that comes while the register domain is in reset is not counted, as the bit is not set. A core reset leaves the count as it is.
+- The count and the bit change at the same ``axi_clk`` edges and are cleared by the same writes and resets, so IRQ_STATUS.RES_PRED_ERROR is 1 exactly while the count is above 0. Each event is a pulse of two core cycles, which one ``axi_clk`` edge samples once, and the first beats of two macroblocks are at least ``BEATS`` core cycles apart, so no event is lost or counted twice.
 
 A picture started with RES_PRED at 1 behaves as the rest of this document describes, and RES_PRED_ERROR is never set by it. A write to PICTURE while a picture runs affects only the next picture. A write during a core reset is kept, since the register domain keeps running, and the core's own copy returns to 1 with its reset. A register-domain reset returns RES_PRED to 1, so the driver must write it again before the next picture without residual prediction. The control has no effect on BIST or scan.
 
