@@ -55,8 +55,8 @@ The plan was reviewed before any design work by engineers who had no part in it 
    * - R9
      - Far sinks behind two gates exceed the 2.7 ns insertion limit.
      - serious
-     - Placed trunk of strong buffers with the first-level gates at its taps, and a derated estimate from placed positions before the tree (2.80 ns as placed, 2.46 ns with the gates moved).
-     - run 003; on extracted parasitics run 009 measured 2.254 to 2.701 ns at the slow corner, 1 ps over, so the finding stays open (``signoff/pending``)
+     - Placed trunk of strong buffers with the first-level gates at its taps, and a derated estimate from placed positions before the tree (2.80 ns as placed, 2.46 ns with the gates moved). The ECO balances the tree again on the routed wires (run 019).
+     - run 003 (estimate); run 021, the layout of release 1.0 (commit 8a08ab6), on which the clock tree check of ``make signoff`` (``scripts/own/clock_tree.tcl``) passed on sign-off's slow-corner parasitics with ``core_clk`` at 2.134 to 2.642 ns and 0.508 ns of skew. The finding is closed, and ``signoff/pending`` is empty.
    * - R10
      - Choosing lanes nearest 32,000 cells could add logic only to reach a size.
      - serious

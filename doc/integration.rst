@@ -94,7 +94,7 @@ VDD and VSS are TopMetal1 straps that run the full height of the block, 2.2 um w
 
 TopMetal2 is free over the whole block. The block has no shape there, and the LEF has no pin or obstruction on it.
 
-The block's share of the static drop is 3 % of the supply on each rail, counted from ideal supplies at its TopMetal1 pins, and the drop of the chip's grid down to the pins comes on top of it. On run 021 the drop was 1.55 mV (0.13 %) on VDD and 1.35 mV (0.11 %) on VSS (sign-off ``ir``). At the typical corner the block takes 14.11 mW at full load, about 11.8 mA from VDD, and 1.89 mW at idle (run 021, ``make power``).
+The static drop may be at most 3 % of the supply on each rail, and the drops of your grid and the block's grid add within it. The block's share is 0.5 % on each rail, counted from ideal supplies at its TopMetal1 pins, so your grid must deliver VDD and VSS to those pins with at most 2.5 % of static drop. On run 021 the block's drop was 1.55 mV (0.13 %) on VDD and 1.35 mV (0.11 %) on VSS (sign-off ``ir``). The share is close to four times that drop, which leaves margin for a denser workload or a different supply entry. At the typical corner the block takes 14.11 mW at full load, about 11.8 mA from VDD, and 1.89 mW at idle (run 021, ``make power``).
 
 Clocks and resets
 -----------------

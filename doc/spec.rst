@@ -285,16 +285,186 @@ Each macro has all its signal pins on one long edge in Metal2 and its supplies i
 Power grid
 ~~~~~~~~~~
 
-The grid has Metal1 rails under the rows, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's VDD and VSS pins, and TopMetal2 stays empty for the chip. The Metal5 straps cross the Metal4 supply stripes of LB0 to LB3, which are vertical. Rotated, LBM's stripes run horizontally, parallel to the Metal5 straps, so LBM has a macro grid of its own (review finding R8). It is made of via stacks from the core's vertical TopMetal1 straps, three VDD and two VSS over its 191 um width, down to its Metal4 stripes. Separate vertical straps over LBM, as first planned, left the standard-cell rails unconnected, and the Metal5 straps are 1 um wide and centred between rails so that they do not block the rails' via stacks (``runs/002-first-placement.rst``). Each macro's VDDARRAY joins VDD. The static drop is at most 3 % of the supply on each rail. Signals route on Metal1 to Metal5.
+The grid has Metal1 rails under the rows, horizontal Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the block's VDD and VSS pins, and TopMetal2 stays empty for the chip. The Metal5 straps cross the Metal4 supply stripes of LB0 to LB3, which are vertical. Rotated, LBM's stripes run horizontally, parallel to the Metal5 straps, so LBM has a macro grid of its own (review finding R8). It is made of via stacks from the core's vertical TopMetal1 straps, three VDD and two VSS over its 191 um width, down to its Metal4 stripes. Separate vertical straps over LBM, as first planned, left the standard-cell rails unconnected, and the Metal5 straps are 1 um wide and centred between rails so that they do not block the rails' via stacks (``runs/002-first-placement.rst``). Each macro's VDDARRAY joins VDD. Signals route on Metal1 to Metal5.
+
+The static drop may be at most 3 % of the supply on each rail, from the chip's supply entry down to the cells. The drops of the chip's grid and of the block's grid add, so the 3 % is shared between them. The block's budget is 0.5 % on each rail, counted from ideal supplies at its TopMetal1 pins, and the chip's grid must deliver VDD and VSS to those pins with at most 2.5 % of static drop. The block's measured drop is 0.13 % on VDD and 0.11 % on VSS (1.55 mV and 1.35 mV, sign-off ``ir``, run 021). The budget is close to four times that drop, which leaves margin for a denser workload or a different supply entry. Sign-off's ``ir`` check compares the block's drop with the whole 3 %, so the 0.5 % budget is judged by reading its reported figure. The integration notes (Supply and keep-out) give the chip the same rule.
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` and ``axi_clk`` enter in the middle of the south edge. A trunk runs to the core centre, where the unit gates sit, and balanced branches reach every flop and SRAM clock pin. Insertion delay is at most 2.7 ns at the slow corner on both clocks, with skew within 0.6 ns, because the chip balances this block against its neighbours on the same tree. The far corners lie about 1,040 + 1,480 = 2,520 um (Manhattan) from the clock entry, so the tree is budgeted level by level: a placed spine of strong buffers with hops of 400 to 500 um (about 1.3 ns), at most two gates on any path and only one beyond 1.6 mm from the entry, and about 0.4 ns of leaf buffering. With the port buffer and the gates that comes to about 2.5 ns with the 5 % late derate. The derated insertion is estimated from placed positions before the tree is built, and the structure is changed if it exceeds 2.5 ns (review finding R9). An SRAM clock pin may lead its capture register by up to 0.3 ns to help the read path. The tree is balanced so that each SRAM clock pin leads the registers by about 0.2 ns, which also eases the macro's hold time of 0.91 ns at its inputs (run 006 missed hold there by 0.235 ns with the SRAM clock 0.37 ns late).
+``clk`` and ``axi_clk`` enter in the middle of the south edge. The insertion delay is at most 2.7 ns at the slow corner on both clocks, with skew within 0.6 ns, because the chip balances this block against its neighbours on the same tree. Both limits apply to the late arrival, with the 5 % late derate, at every flop and SRAM clock pin.
 
-Clock power is paid in every load, and at run 009 it was half of full-load power (9.61 of 20.00 mW) and most of idle power, because every tree buffer was a buf_16 and the balance padding sat above the first-level gates. The tree is therefore built as follows. Each lower gate is placed at the centroid of its sinks and fed from a buffer beside its parent gate. Below the gates, ``flow/cts.tcl`` builds the branches itself, and the tree builder (TritonCTS) builds only ``axi_clk``: the sinks of a gate, or of the ungated registers, are grouped into leaves of at most eight sinks, as few as can be, each cut where the halves' spans are least and cut again while the half-perimeter of its sinks' box exceeds 200 um; a buffer sits at each leaf's centroid, and leaf buffers are grouped the same way until the gate drives at most eight. The tree builder's leaves had spanned up to 800 um, and the fewest leaves alone up to 1,200 um, where a stage word's registers lie scattered over the upsampler; such a leaf broke the clock pin slew limit of 150 ps at the typical corner (runs 012 and 013). Every clock buffer is then sized by its load, from buf_1 to buf_16, for at most 0.15 ns of slew at the slow corner on leaf nets, 0.1 ns inside gated branches and 0.08 ns on the trunk, in two passes, since one pass left gate drivers at drive 8 (run 014). Early branches are padded into a window 0.25 ns wide that ends 0.1 ns below the latest sink, never above a first-level gate, so that padding toggles only while its gate is open. The window ends below the latest sink because padded branches come out about 0.2 ns later on the routed layout than the estimate puts them (run 014). The ungated registers have a branch of their own with small buffers. A gate whose registers spread over a wide area hangs from the root clock rather than below its unit gate (the row-select, stage-1 and beat-data gates of the upsampler), because below the unit gate such a branch came in 0.5 ns later than the estimate (run 011). The budget above holds at estimate level and not on the routed layout as the tree stage leaves it: read on sign-off's slow-corner parasitics, run 017's tree reached 2.773 ns with 0.640 ns of skew. The branches of the scattered gated groups (``u_write`` stage words, upsampler segment sets) hang below clock nets of over 700 um with three or more loads, each of which routes up to 0.15 ns slower than the placement or global-route estimate that the balance reads, so the balance padded branches that came out latest, and one of them spread over 0.455 ns by itself on run 015 (``runs/016-clock-estimate.rst``). The ECO therefore balances the tree again on the extracted wires of the first route (``flow/eco.tcl``): it takes padding cells out above every sink later than 2.55 ns, as far as the earliest sink below each allows with 0.5 ns of skew, and then steps up the clock buffer nearest each sink still late. On run 019 that took out three single padding buffers above the stage words and two segment groups and stepped up three buffers, and the tree read 2.134 to 2.642 ns with 0.508 ns of skew on sign-off's parasitics of run 021's final layout (``runs/019-routed-clock-balance.rst``). The spread inside the scattered branches stays (0.339 ns below the stage words' padding buffer on run 019's first route, 1,872 sinks); it is what limits the tree.
+A buf_16 port buffer drives ``clk`` up a trunk of two buf_16 hops of about 390 um to the core centre. The first-level clock gates are placed in blocks above the two trunk taps, halfway and at the centre, each at the tap nearer its sinks, so that southern branches leave the trunk halfway instead of running back from the centre. Each tap feeds its gates through buf_16 branch buffers of eight loads each (run 003). Below the gates, ``flow/cts.tcl`` builds the branches of ``core_clk`` itself, and the tree builder (TritonCTS) builds only ``axi_clk`` (run 013). ``flow/cts_balance.tcl`` then sizes the clock buffers by their load and pads the early branches of both clocks into one window. The ECO balances the tree once more on the routed wires (``flow/eco.tcl``, run 019).
+
+The far corners lie about 1,040 + 1,480 = 2,520 um (Manhattan) from the clock entry, so the tree is budgeted level by level (run 003):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Structure
+     - Budget at the slow corner
+   * - Port and root
+     - port buffer
+     - 0.15 ns
+   * - Trunk and upper branches
+     - strong buffers every 400 to 500 um, 0.5 ns/mm
+     - about 1.3 ns
+   * - Clock gates
+     - at most two on any path, and only one beyond 1.6 mm from the entry
+     - 0.32 ns each
+   * - Leaves
+     - a buffer at the centroid of each group of sinks
+     - about 0.4 ns
+   * - Whole path
+     - estimate from placed positions, with the 5 % late derate
+     - at most 2.5 ns
+
+The estimate is made before the tree is built, and the structure must be changed if it exceeds 2.5 ns (review finding R9).
+
+An SRAM clock pin may lead its capture register by up to 0.3 ns to help the read path. The balance aims each SRAM clock pin about 0.2 ns ahead of the middle of the registers' window (runs 007 and 012), which also eases the macro's hold time of 0.91 ns at its inputs. Run 006 missed hold there by 0.235 ns with the SRAM clock 0.37 ns late.
+
+Clock power is paid in every load, so the tree is built from small buffers sized by load, and no padding goes above a first-level gate. With buf_16 buffers throughout the tree and the padding above the gates, the clock network took 9.61 of 20.00 mW at full load and most of idle power (run 009).
+
+Each gate drives its registers and SRAM clock pins through a buf_8 beside it, and its lower gates through a second buf_8, because the gate cell is too weak for a branch. A lower gate is placed at the centroid of its sinks before its branch is built. It drives its registers directly only when it has no lower gates and its registers fit in one leaf and reach no SRAM, whose clock pins need a buffer beside them. The ungated registers have a branch of their own, fed from a buf_8 at the core centre.
+
+Below each driver, ``flow/cts.tcl`` groups the sinks into leaves of at most eight, the Liberty fan-out limit, in as few leaves as can be. Each cut falls where the spans of the two halves are least, and a leaf is cut again while the half-perimeter of its sinks' box exceeds 200 um (run 014). A buf_4 is placed at the centroid of each leaf, and the leaf buffers are grouped the same way until the driver has eight loads or fewer. The span bound keeps the clock pin slew within 150 ps at the typical corner. The tree builder's leaves had spanned up to 800 um, and the fewest leaves without the bound up to 1,200 um, where a stage word's registers lie scattered over the upsampler (runs 012 and 013).
+
+The row-select, stage-1 and beat-data gates of the upsampler hang from the root clock rather than below their unit gate, because their registers spread over the block buffer. Below the unit gate their branch came in 0.5 ns later than the estimate (runs 011 and 012).
+
+The tree builder builds ``axi_clk`` with buf_16 buffers 450 um apart and without dummy loads. It leaves unbuffered levels with up to 32 loads on one buffer, so the balance step splits the loads of any clock driver with more than eight into groups of at most eight, each under a buf_4 at its centroid (run 003).
+
+The clock buffers are then sized by their load, from buf_1 to buf_16, against a slew limit at the slow corner (run 011). All buffers are stepped down at once, each step that puts a load pin over the buffer's limit is taken back, and buffers are stepped up wherever a larger load downstream broke the limit. A second pass steps buffers up again from a fresh estimate, because the first left gate drivers at drive 8 with 0.33 ns of slew at their loads (run 014). Padding buffers are only stepped up, since a slower chain would overshoot its delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers
+     - Slew limit, slow corner
+     - Reason
+   * - Port buffer, trunk and gate feeders
+     - 0.08 ns
+     - the insertion delay of the latest sinks passes through them
+   * - Buffers that drive other clock cells below a gate
+     - 0.1 ns
+     - the same, for the gated branches
+   * - Leaf buffers and ungated branches
+     - 0.15 ns
+     - keeps the register and SRAM clock pins within sign-off's 150 ps at the typical corner, with room for routed wire
+
+At the tree stage, early branches of both clocks are padded into a window 0.25 ns wide that ends 0.1 ns below the latest sink. Padding goes only below the first-level gates, so that it toggles only while its gate is open. The balance runs in three rounds, because the real delay of each chain is known only once its parasitics are estimated. A chain is placed beside the driver of its net and ends in a copy of that driver, which takes over the driver's wire. Each cell counts at its largest expected delay, so that a chain falls short rather than overshoots. ``axi_clk`` is brought into the same window as ``core_clk``, so that paths between the clocks see no more skew than paths within ``core_clk``.
+
+The tree stage reads placement estimates, which put the branches below wide clock nets (over 700 um, three or more loads) up to 0.44 ns early. Each such net routes up to 0.15 ns slower than its estimate (run 016). These are the branches of the scattered gated groups, the ``u_write`` stage words and the upsampler segment sets. One of these branches spread over 0.455 ns by itself on run 015 (run 016). Balanced on the estimate alone, the padded branches came out latest, and run 017's tree read 2.773 ns with 0.640 ns of skew on sign-off's slow-corner parasitics.
+
+``flow/eco.tcl`` therefore balances the tree again on the extracted wires of the first route, before any timing repair (run 019). It reads the arrival at every register and SRAM clock pin of both clocks at the slow corner. While a sink is later than 2.55 ns, it takes out the padding cell nearest that sink whose removal keeps the earliest sink below it above 2.05 ns, which is 0.5 ns of skew. One cell is taken on a path in each round, in up to four rounds. A cell can go from inside a chain, or where it is a chain of one and its driver takes the loads back, so that the last buffer of a longer chain keeps driving the branch's wire. The ECO then steps up by one size the clock buffer nearest each sink still later than 2.55 ns, the port buffer and trunk excepted, in up to three rounds. On run 019 it took out three single padding buffers, above the ``u_write`` stage words and two upsampler segment groups, and stepped up three buffers. The ECO log prints each round (``eco: clock``), so you can follow the balance there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Reason
+   * - Balance window
+     - 0.25 ns
+     - with the SRAM lead it leaves about 0.25 ns of the 0.6 ns skew limit for the change to routed wire (run 011)
+   * - Window end below the latest sink
+     - 0.1 ns
+     - padded branches come out about 0.2 ns later on the routed layout than the estimate puts them (runs 014 and 015)
+   * - SRAM clock lead
+     - about 0.2 ns ahead of the middle of the window
+     - helps the read path and the macro's 0.91 ns hold time, within the 0.3 ns allowed (runs 007 and 012)
+   * - Latest sink after the ECO's balance
+     - 2.55 ns
+     - leaves 0.15 ns of the limit for the second route (up to 0.14 ns at one pin between run 015's two routes) and for sign-off's extraction (run 019)
+   * - Skew kept by the ECO's balance
+     - 0.5 ns
+     - keeps 0.1 ns of the skew limit in reserve (run 019)
+
+The spread inside the scattered branches stays, and it is what limits the tree. Below the stage words' padding buffer it was 0.339 ns over 1,872 sinks on run 019's first route. The ECO read the latest sink at 2.540 ns, and sign-off's parasitics of the final route put it 0.103 ns later (run 019).
+
+The final layout meets both limits, read with ``scripts/own/clock_tree.tcl`` on sign-off's slow-corner parasitics (run 021, sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion, slow corner
+     - Skew
+   * - ``core_clk``
+     - 11,598
+     - 2.134 to 2.642 ns
+     - 0.508 ns
+   * - ``axi_clk``
+     - 94
+     - 2.087 to 2.337 ns
+     - 0.250 ns
 
 Timing closure
 ~~~~~~~~~~~~~~
 
-Timing is repaired twice. After the tree, the SDC is read again, slew and capacitance are repaired with 20 % margin, and setup and hold are repaired at the slow and fast corners with 0.1 ns margin on placement parasitics. After detailed routing, ``flow/eco.tcl`` estimates every net from placement, then reads the routed layout's parasitics over it, extracted with the kit's rules and scaled by 1.12 for the slow corner and 0.88 for the fast one as sign-off does, so that only nets the repair changes keep an estimate. It repairs slew and capacitance with 25 % margin, setup with 0.3 ns and hold with 0.1 ns, with hold repaired under clock derates of 0.90 early and 1.10 late, so that connections between branches that part early get more margin, since the second route moves clock arrivals by up to 0.14 ns (run 017). It legalizes only new and resized cells and hands the design to global and detailed routing again. The setup margin covers the change of wiring in that second route. The second route can still take a net a long way round, which no margin on the first route covers (run 019: one BIST read net doubled its capacitance and broke its slew limit), so the final stage reads the final wires once more (``flow/touchup.tcl``): it repairs any net over its slew or capacitance limit with 10 % margin and routes the changed nets again (``runs/020-final-touchup.rst``). Run 006 showed why the second repair is needed: placement parasitics had promised +0.27 ns of setup, and the routed layout missed it by 0.26 ns on a select net whose drivers had stayed small (runs 007 to 009 record the steps since).
+Timing is repaired three times, each time on parasitics nearer to sign-off's. ``flow/post_cts.tcl`` repairs after the clock tree on placement estimates. ``flow/eco.tcl`` repairs on the extracted wires of the first route and routes the design again. ``flow/touchup.tcl`` repairs the nets that the second route has pushed over a limit. Each repair works at the slow and the fast corner.
+
+One repair on placement estimates is not enough. After the tree, placement parasitics promised +0.27 ns of setup (run 003), and the routed layout missed by 0.26 ns on a select net whose drivers had stayed small (run 006).
+
+After the tree, the constraints are read again, so that the port budgets count from the registers' mean clock arrival. Slew and capacitance are repaired first, then setup and hold, and the new cells are legalized. No repair runs at global route, because there hold repair alone took 1,750 s and its incremental route overflowed at the SRAM pin rows (run 004).
+
+The ECO times the first route with every net estimated from placement and the extracted parasitics read over them, so that only the nets that the repair creates or changes keep an estimate. Timed with wire-load models instead, those nets made run 008 come out 0.63 ns worse than the ECO had seen (run 009). The wires are extracted with the kit's rules and via resistances. After the clock balance, slew and capacitance are repaired, then setup, then hold under wider clock derates. Slew and capacitance are then repaired again, a buf_4 is placed beside the driver of any net still over its slew limit, and setup is repaired once more (run 008). Only new and resized cells are legalized, and the other cells keep their places. All signal wires are then removed and the design is routed again, because an incremental detailed route stopped with DRT-1010 on new nets to SRAM and port pins (run 007).
+
+The hold derates widen the constraints' 0.95 early and 1.05 late to 0.90 and 1.10 on clock cells and wires. With common path pessimism removed, that adds margin in proportion to the clock path that launch and capture do not share, which is where the second route moves arrivals, by up to 0.14 ns at the slow corner. A scan connection between two segment gates' branches, repaired to +0.100 ns, came out at -0.008 ns without the wider derates (runs 015 and 017).
+
+The second route can still take a net a long way round, which no margin on the first route covers. On run 019 a 250 um net of the BIST read logic grew from 0.063 to 0.113 pF, and its slew reached 2.546 ns against the Liberty limit of 2.507 ns. The touch-up extracts the final wires as the ECO does. If a pin is over its slew or capacitance limit, it repairs the net, legalizes the new cells and routes the changed nets again (run 020). The detailed router routes the whole design again from its guides in that step, so the touch-up is a third route, and its closing count shows what sign-off will find. The database is written before that closing extraction, because extraction drops the router's patch wires (run 021). With nothing to repair, the ECO's route stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Item
+     - Margin
+     - Reason
+   * - After the tree
+     - slew and capacitance
+     - 20 %
+     - sign-off extracts 12 % more capacitance than the placement estimate, and the SRAM BIST pins allow only 0.595 ns of slew (run 005)
+   * - After the tree
+     - setup and hold
+     - 0.1 ns
+     - covers the shift to routed parasitics (run 005)
+   * - ECO
+     - extracted capacitance
+     - times 1.12 at the slow corner, 0.88 at the fast corner
+     - derives the two corners as sign-off does (run 007)
+   * - ECO
+     - slew and capacitance
+     - 25 %
+     - keeps the SRAM inputs within the typical corner's 0.476 ns (0.595 ns at the slow corner), which the flow does not time (runs 007 and 008)
+   * - ECO
+     - setup
+     - 0.3 ns
+     - covers the change of wiring in the second route, which cost one select net 0.58 ns (runs 007 and 008)
+   * - ECO
+     - hold
+     - 0.1 ns, with clock derates of 0.90 early and 1.10 late
+     - the second route moves clock arrivals by up to 0.14 ns (runs 008 and 017)
+   * - Touch-up
+     - slew and capacitance
+     - 10 %
+     - covers the difference between this extraction and sign-off's on the repaired nets' new wires (run 020)
+
+The final layout closes with these slacks (run 021, sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Worst slack
+   * - setup, ``func``
+     - slow
+     - +0.350 ns
+   * - hold, ``func``
+     - fast
+     - +0.045 ns
+   * - hold, ``scan_shift``
+     - fast
+     - +0.060 ns
