@@ -71,6 +71,186 @@ Beside it, the project's own checks passed: four-state simulation, scan shift th
 
 A release run leaves out the kit's extra rules for a block of over 10,000 cells; ``make signoff`` above ran them. ``record`` compared the run's 19 figures with ``runs/signoff.csv`` and found each within its bound.
 
+Worst paths
+-----------
+
+The paths below come from the sign-off timing reports of that run, written by sign-off's timing check in ``make signoff`` at commit 8a08ab6 on run 021's layout. Setup is read at the slow corner (1.08 V, 125 C) with the max-RC parasitics and hold at the fast corner (1.32 V, -40 C) with the min-RC parasitics, both extracted at sign-off. The worst setup slack of +0.350 ns and hold slack of +0.045 ns quoted in the ``make signoff`` section match the first rows of the ``func`` tables (+0.3501 and +0.0446 ns), and the first rows of the ``scan_shift`` tables match sign-off's figures for that mode (+1.366 and +0.0601 ns).
+
+Each report lists up to five paths for each path group, one group after another. It is sorted by slack within a group but not across groups, so its first path is not always its worst (in ``func`` it is a recovery or removal check). The tables below merge the groups and sort them by slack. Because every group gives its own five worst paths, the first five of the merged list are the five worst of the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Paths
+     - Path groups (paths)
+   * - ``func`` setup, slow corner
+     - 19
+     - asynchronous (5), path delay (4), ``axi_clk`` (5), ``core_clk`` (5)
+   * - ``func`` hold, fast corner
+     - 15
+     - asynchronous (5), ``axi_clk`` (5), ``core_clk`` (5)
+   * - ``scan_shift`` setup, slow corner
+     - 15
+     - path delay (5), ``axi_clk`` (5), ``core_clk`` (5)
+   * - ``scan_shift`` hold, fast corner
+     - 10
+     - ``axi_clk`` (5), ``core_clk`` (5)
+
+The asynchronous group holds the recovery checks (setup reports) and removal checks (hold reports) at ``RESET_B`` pins. The path delay group holds the 8.333 ns ``set_max_delay`` from ``rst_n`` and ``axi_rst_n``, and the two clock groups hold register, port and SRAM paths. No report holds a clock-gating group. Every path in the four reports is distinct.
+
+``func``
+~~~~~~~~
+
+All five setup paths start at ``u_seq.column`` and end at the D pin of an upsampler segment register. They launch at 2.354 ns through a clock branch under ``u_seq.u_position_gate`` that holds a delay cell (``clk_skew49325``, dlygate4sd3_1, 0.63 ns), while their capture clocks arrive at 2.15 to 2.20 ns. The data then takes 7.05 to 7.20 ns through small cells, mostly of drive strength 1, on loads of up to 201 fF. The next group is the recovery of ``u_core_reset.stage2`` to ``u_write.*`` at +2.8708 ns.
+
+.. list-table:: Setup, ``func``, slow corner
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Group
+     - Slack (ns)
+     - Binding stage
+   * - ``u_seq.column[1]$_DFFE_PN0P_``
+     - ``u_upsampler.g_set[1].g_segment[2].segment[17]$_DFF_P_`` (D)
+     - ``core_clk``
+     - +0.3501
+     - ``_44078_`` (nand3_1) driving a 148 fF net at fanout 1, 1.62 ns with a 2.0 ns slew, after ``_36809_`` (inv_1, 167 fF at fanout 8, 1.42 ns)
+   * - ``u_seq.column[1]$_DFFE_PN0P_``
+     - ``u_upsampler.g_set[1].g_segment[0].segment[75]$_DFF_P_`` (D)
+     - ``core_clk``
+     - +0.3602
+     - ``_36809_`` (inv_1, 167 fF at fanout 8, 1.42 ns), then a chain of eleven placement and fanout buffers (3.18 ns)
+   * - ``u_seq.column[0]$_DFFE_PN0P_``
+     - ``u_upsampler.g_set[1].g_segment[2].segment[45]$_DFF_P_`` (D)
+     - ``core_clk``
+     - +0.3715
+     - ``u_seq.column[0]`` driving 159 fF at fanout 6 (clock-to-Q 1.05 ns), then eight buffers (4.86 ns), the slowest ``place41364`` (buf_1, 201 fF, 1.17 ns)
+   * - ``u_seq.column[1]$_DFFE_PN0P_``
+     - ``u_upsampler.g_set[0].g_segment[0].segment[75]$_DFF_P_`` (D)
+     - ``core_clk``
+     - +0.3727
+     - the data path of the second row, ``_36809_`` and the eleven-buffer chain
+   * - ``u_seq.column[1]$_DFFE_PN0P_``
+     - ``u_upsampler.g_set[0].g_segment[2].segment[17]$_DFF_P_`` (D)
+     - ``core_clk``
+     - +0.4012
+     - the data path of the first row, ``_44078_`` on its 148 fF net, with the capture clock 0.041 ns later
+
+Three of the five hold paths end at SRAM inputs, where the macro's hold time (0.296 to 0.385 ns) stands against a data path of 0.45 to 0.52 ns from the launching clock pin. The other two are scan stitches between upsampler segments, with no cell between Q and SCD, and the capture clock arrives about 0.18 ns after the launch clock. Note that the ``func`` report times the SCD pins although ``scan_en`` is held low.
+
+.. list-table:: Hold, ``func``, fast corner
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Group
+     - Slack (ns)
+     - Binding stage
+   * - ``u_bist.bist_bm[42]$_DFF_P_``
+     - ``u_lb2.u_macro`` (A_BIST_BM[42])
+     - ``core_clk``
+     - +0.0446
+     - hold at the SRAM's A_BIST_BM[42] pin (0.296 ns macro hold), with A_BIST_CLK 0.146 ns later than the launch clock
+   * - ``u_upsampler.g_set[1].g_segment[0].segment[38]$_DFF_P_``
+     - ``u_upsampler.g_set[1].g_segment[2].segment[130]$_DFF_P_`` (SCD)
+     - ``core_clk``
+     - +0.0601
+     - scan stitch from Q to SCD (clock-to-Q 0.153 ns), capture clock 0.182 ns later through the ``g_segment[2]`` gate
+   * - ``u_lb3.write_data[40]$_DFF_P_``
+     - ``u_lb3.u_macro`` (A_DIN[40])
+     - ``core_clk``
+     - +0.0654
+     - hold at the SRAM's A_DIN[40] pin (0.372 ns macro hold)
+   * - ``u_upsampler.g_set[0].g_segment[1].segment[64]$_DFF_P_``
+     - ``u_upsampler.g_set[1].g_segment[2].segment[96]$_DFF_P_`` (SCD)
+     - ``core_clk``
+     - +0.0672
+     - scan stitch from Q to SCD (clock-to-Q 0.156 ns), capture clock 0.177 ns later through the ``g_segment[2]`` gate
+   * - ``u_lb3.write_data[56]$_DFF_P_``
+     - ``u_lb3.u_macro`` (A_DIN[56])
+     - ``core_clk``
+     - +0.0697
+     - hold at the SRAM's A_DIN[56] pin (0.385 ns macro hold)
+
+``scan_shift``
+~~~~~~~~~~~~~~
+
+In ``scan_shift``, ``test_mode`` hands ``rst_n`` straight to the reset pins, so the five worst setup-side paths are recovery checks under the 8.333 ns bound of the path delay group. Each starts at 2.377 ns, the clock arrival at ``u_write.u_stage.g_slot[1].g_word[0].data[101]$_DFF_P_``, which is the reference pin of the input delay of ``rst_n``. It then takes 4.33 ns to reach ``RESET_B`` through the test-mode reset mux ``_52672_`` and the same seven buffers that carry the synchronized reset in ``func``. The clock groups follow at +26.336 ns (``core_clk``) and +28.191 ns (``axi_clk``), since shift runs at a 40 ns period.
+
+.. list-table:: Setup, ``scan_shift``, slow corner
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Group
+     - Slack (ns)
+     - Binding stage
+   * - ``rst_n``
+     - ``u_read.rd_addr[3]$_DFFE_PN0P_`` (RESET_B)
+     - path delay
+     - +1.3660
+     - reset mux ``_52672_`` (mux2_1, 0.61 ns) and seven-buffer fanout from ``fanout55483`` (3.55 ns), 0.260 ns recovery
+   * - ``rst_n``
+     - ``u_write.lb_set$_DFF_PN0_`` (RESET_B)
+     - path delay
+     - +1.3680
+     - reset mux ``_52672_`` (0.61 ns) and seven-buffer fanout (3.55 ns), 0.258 ns recovery
+   * - ``rst_n``
+     - ``u_write.block_column[3]$_DFFE_PN0P_`` (RESET_B)
+     - path delay
+     - +1.3690
+     - reset mux ``_52672_`` (0.61 ns) and seven-buffer fanout (3.55 ns), 0.258 ns recovery
+   * - ``rst_n``
+     - ``u_write.lb_set_slot[0]$_DFF_PN0_`` (RESET_B)
+     - path delay
+     - +1.3738
+     - reset mux ``_52672_`` (0.61 ns) and seven-buffer fanout (3.55 ns), 0.253 ns recovery
+   * - ``rst_n``
+     - ``u_write.block_column[1]$_DFFE_PN0P_`` (RESET_B)
+     - path delay
+     - +1.3738
+     - reset mux ``_52672_`` (0.61 ns) and seven-buffer fanout (3.55 ns), 0.253 ns recovery
+
+With ``test_mode`` high the SRAMs are deselected, and the hold report holds no SRAM path. The five worst are scan stitches with no cell between Q and SCD. Four of them end in ``u_upsampler.g_set[1].g_segment[2]``, whose gated branch (``clk_split49277``, then ``clk_branch47413`` at 0.198 ns) reaches its registers 0.18 to 0.19 ns after the launching segment's.
+
+.. list-table:: Hold, ``scan_shift``, fast corner
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Group
+     - Slack (ns)
+     - Binding stage
+   * - ``u_upsampler.g_set[1].g_segment[0].segment[38]$_DFF_P_``
+     - ``u_upsampler.g_set[1].g_segment[2].segment[130]$_DFF_P_`` (SCD)
+     - ``core_clk``
+     - +0.0601
+     - scan stitch from Q to SCD (clock-to-Q 0.153 ns), capture clock 0.182 ns later
+   * - ``u_upsampler.g_set[0].g_segment[1].segment[64]$_DFF_P_``
+     - ``u_upsampler.g_set[1].g_segment[2].segment[96]$_DFF_P_`` (SCD)
+     - ``core_clk``
+     - +0.0672
+     - scan stitch from Q to SCD (clock-to-Q 0.156 ns), capture clock 0.177 ns later
+   * - ``u_write.block[6]$_DFF_P_``
+     - ``u_write.u_fifo.rd_data[28]$_DFFE_PP_`` (SCD)
+     - ``core_clk``
+     - +0.0725
+     - scan stitch from Q to SCD (clock-to-Q 0.168 ns), capture clock 0.166 ns later through ``u_write.u_fifo.u_read_gate``
+   * - ``u_upsampler.g_set[0].g_segment[1].segment[106]$_DFF_P_``
+     - ``u_upsampler.g_set[1].g_segment[2].segment[102]$_DFF_P_`` (SCD)
+     - ``core_clk``
+     - +0.0729
+     - scan stitch from Q to SCD (clock-to-Q 0.161 ns), capture clock 0.178 ns later
+   * - ``u_upsampler.g_set[1].g_segment[0].segment[72]$_DFF_P_``
+     - ``u_upsampler.g_set[1].g_segment[2].segment[204]$_DFF_P_`` (SCD)
+     - ``core_clk``
+     - +0.0735
+     - scan stitch from Q to SCD (clock-to-Q 0.170 ns), capture clock 0.190 ns later
+
+The worst paths of release 1.1 are recorded in its own release record.
+
 Other runs at the same commit
 -----------------------------
 
