@@ -29,19 +29,20 @@ ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/global_route.tcl
 ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/global_route.tcl flow/eco.tcl $(SDC)
 FINAL_INPUTS = $(STAMPS)/eco flow/config.mk flow/touchup.tcl
 
-# Run a stage unless the hash of its inputs matches its stamp: $(1) stage, $(2) inputs, $(3) ORFS targets
+# Run a stage unless the hash of its inputs matches its stamp: $(1) stage, $(2) inputs, $(3) ORFS targets,
+# $(4) REV3_ for a stage of revision 3
 define stage
-	@mkdir -p $(STAMPS)
+	@mkdir -p $($(4)STAMPS)
 	@hash=$$( (echo "$(NUM_CORES) $(2)"; cat $(2)) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
-		echo "$(1): inputs unchanged, skipped"; \
+	if [ -f $($(4)STAMPS)/$(1) ] && [ "$$(cat $($(4)STAMPS)/$(1))" = "$$hash" ]; then \
+		echo "$(4)$(1): inputs unchanged, skipped"; \
 	else \
-		rm -f $(STAMPS)/$(1); \
-		echo "$(1): running in $(BUILD)"; \
+		rm -f $($(4)STAMPS)/$(1); \
+		echo "$(4)$(1): running in $($(4)BUILD)"; \
 		start=$$(date +%s); \
-		$(ORFS) $(3) || exit 1; \
-		echo "$$hash" > $(STAMPS)/$(1); \
-		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+		$($(4)ORFS) $(3) || exit 1; \
+		echo "$$hash" > $($(4)STAMPS)/$(1); \
+		echo "$(4)$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
 
@@ -121,8 +122,17 @@ units:
 	UNIT_BUILD=$(ROOT)/build/units bash tests/unit/run.sh
 	bash tests/unit/run_motion.sh
 
-# What CI runs on every landing
-ci: function formal units place check-floorplan early
+# What CI runs on every landing: the function checks of release 1.0 and revision 3 beside the flow to placement
+.PHONY: ci-function ci-flow
+ci:
+	@$(MAKE) --no-print-directory -j2 -k ci-function ci-flow
+
+ci-function:
+	@$(MAKE) --no-print-directory function NUM_CORES=6
+	@$(MAKE) --no-print-directory rev3-function NUM_CORES=6
+	@$(MAKE) --no-print-directory formal units rev3-units
+
+ci-flow: place check-floorplan early
 
 # Hand-off views from the final database, then the integrator's use of them
 VIEWS := build/views
@@ -147,3 +157,72 @@ rev3-sources:
 	@for patch in eco/rev3/*.patch; do \
 		echo "rev3: applying $$patch"; patch -s -p1 -d $(REV3) < $$patch || exit 1; \
 	done
+
+REV3_BUILD := build/rev3/flow
+REV3_STAMPS := $(REV3_BUILD)/stamps
+REV3_RESULTS := $(REV3_BUILD)/results/ihp-sg13g2/bestla_ilp/rev3
+REV3_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rev3/design.json"))["files"]))')
+REV3_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(REV3_BUILD) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(addprefix $(ROOT)/,$(REV3_RTL))" SDC_FILE=$(ROOT)/$(SDC) BESTLA_SDC=$(ROOT)/$(SDC)
+REV3_SYNTH_INPUTS = $(REV3_RTL) $(SDC) flow/config.mk flow/strict_sdc.tcl
+
+
+# Synthesize the patched RTL with release 1.0's settings; equivalence compares the ECO layout with this netlist
+.PHONY: rev3-synth
+rev3-synth: rev3-sources
+	$(call stage,synth,$(REV3_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,REV3_)
+
+# Apply the ECO script to a copy of release 1.0's final database, as the flow variant rev3, then report and GDS
+REV3_ECO_INPUTS = $(STAMPS)/final $(REV3_STAMPS)/synth flow/config.mk flow/fastroute.tcl eco/rev3/eco.tcl $(SDC)
+.PHONY: rev3 rev3-eco
+rev3: rev3-eco
+rev3-eco: final rev3-synth
+	@mkdir -p $(REV3_RESULTS)
+	@cp $(FINAL_RESULTS)/6_final.odb $(REV3_RESULTS)/6_0_release.odb
+	@for name in 6_0_release 6_1_fill 6_final; do cp $(FINAL_RESULTS)/6_final.sdc $(REV3_RESULTS)/$$name.sdc; done
+	$(call stage,eco,$(REV3_ECO_INPUTS),FLOW_VARIANT=rev3 run RUN_SCRIPT=$(ROOT)/eco/rev3/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco do-6_report do-gds,REV3_)
+
+# Sign-off of revision 3 beside the project's own checks on its layout, run as for release 1.0
+.PHONY: rev3-signoff rev3-signoff-run rev3-own-checks rev3-own-clock-tree rev3-function rev3-units rev3-views rev3-power
+REV3_OWN = DESIGN_JSON=eco/rev3/design.json OWN_BUILD=build/rev3
+REV3_SIGNOFF_SPEF := build/signoff/bestla_ilp_rev3/parasitics
+rev3-signoff: rev3
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 -k rev3-signoff-run rev3-own-checks || status=1; \
+	$(MAKE) --no-print-directory rev3-own-clock-tree || status=1; \
+	exit $$status
+
+rev3-signoff-run:
+	signoff run signoff/bestla_ilp_rev3.toml -j $(NUM_CORES) --record
+
+rev3-own-checks:
+	@status=0; \
+	echo "own: fourstate"; $(REV3_OWN) scripts/own/fourstate.sh $(REV3_RESULTS)/6_final.v || status=1; \
+	echo "own: scan_shift"; $(REV3_OWN) scripts/own/scan_shift.sh $(REV3_RESULTS)/6_final.v || status=1; \
+	echo "own: utilization"; PLACED_ODB=$(REV3_RESULTS)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+		openroad -exit -no_init -threads 4 scripts/own/utilization.tcl || status=1; \
+	echo "own: tm2_spacing"; python3 scripts/own/tm2_spacing.py $(REV3_RESULTS)/6_final.gds bestla_ilp || status=1; \
+	echo "own: power_ratio"; $(REV3_OWN) scripts/own/power_ratio.sh $(REV3_RESULTS)/6_final.v $(REV3_RESULTS)/6_final.spef || status=1; \
+	exit $$status
+
+rev3-own-clock-tree:
+	@echo "own: clock_tree"; FLOW_HOME=$(FLOW_HOME) CTS_ODB=$(REV3_RESULTS)/6_final.odb SPEF=$(REV3_SIGNOFF_SPEF) \
+		openroad -exit -no_init -threads 4 scripts/own/clock_tree.tcl
+
+# Function checks of revision 3 and the register unit's own testbench on its RTL
+rev3-function: rev3-sources
+	signoff run signoff/bestla_ilp_rev3.toml --only lock,design,bench,coverage,mutants --out build/signoff/rev3-function -j $(NUM_CORES)
+
+rev3-units: rev3-sources
+	bash tests/unit/run_rev3.sh $(REV3)/rtl
+
+# Hand-off views and power table of revision 3
+REV3_VIEWS := build/rev3/views
+rev3-views: rev3
+	scripts/views.sh $(REV3_RESULTS) $(SDC) $(REV3_VIEWS)
+	$(REV3_OWN) scripts/views_check.sh $(REV3_VIEWS) $(REV3_RESULTS)/6_final.odb
+
+rev3-power: rev3
+	$(REV3_OWN) scripts/power_table.sh $(REV3_RESULTS)/6_final.v $(REV3_RESULTS)/6_final.spef $(POWER_RUNS)

@@ -34,7 +34,7 @@ Clocks and resets
      - in, out
      - eight scan chains; ``scan_out`` is 0 before scan insertion
 
-Hold ``rst_n`` and ``axi_rst_n`` low while ``test_mode`` falls at the end of a scan test, because scan leaves arbitrary values in every register, the macros' BIST enable included.
+Hold ``rst_n`` and ``axi_rst_n`` low while ``test_mode`` falls at the end of a scan test, and for at least four cycles of each clock after it, because scan leaves arbitrary values in every register, the macros' BIST enable and the reset synchronizers included. A synchronizer that holds a scan value can take its domain out of reset for a cycle as ``test_mode`` falls, and the four cycles let it fill with the pin's level again.
 
 Each reset is synchronized in its own domain, assertion and release alike, by two flip-flops. The domain enters reset at the second or third rising edge of its clock after the pin falls, and leaves it at the second or third rising edge after the pin rises. Hold each reset low for at least four cycles of its own clock (33.3 ns for ``rst_n``, 66.7 ns for ``axi_rst_n``). The two resets are independent and may overlap in any way.
 
@@ -270,10 +270,12 @@ A picture started with RES_PRED at 0 behaves as follows.
 RES_PRED_COUNT (revision 3 on) counts the RES_PRED_ERROR events, one for each macroblock that raises the bit. It lets the driver tell one stray macroblock from a picture whose slice flags were wrong. The rules are these.
 
 - The count goes up by one at each event that sets IRQ_STATUS.RES_PRED_ERROR or finds it set, whether or not the bit was already set and whether or not IRQ_ENABLE.RES_PRED_ERROR is set, and it stays at 0xFFFF once there. 16 bits hold every macroblock of the largest picture (4 x 64 x 255 = 65,280), so a picture counts in full if the count was cleared before it. Pictures add up until the count is cleared.
+- An event belongs to the ``axi_clk`` cycle that ends at the one rising edge of ``axi_clk`` at which its pulse is high.
 - A write to IRQ_STATUS with bit 3 at 1 and ``s_axi_wstrb[0]`` at 1 clears the count together with the bit. An event in the cycle in which that write is performed leaves the count at 1, as it leaves the bit set. A write to RES_PRED_COUNT is ignored.
-- A read performed in the cycle of an event returns the count from before it, as a read performed in the cycle of a write does.
-- A register-domain reset clears the count, and an event that comes while the register domain is in reset is not counted, as the bit is not set. A core reset leaves the count as it is.
-- The count and the bit change at the same ``axi_clk`` edges and are cleared by the same writes and resets, so IRQ_STATUS.RES_PRED_ERROR is 1 exactly while the count is above 0. Each event is a pulse of two core cycles, which one ``axi_clk`` edge samples once, and the first beats of two macroblocks are at least ``BEATS`` core cycles apart, so no event is lost or counted twice.
+- A read performed in the cycle of an event returns IRQ_STATUS and RES_PRED_COUNT from before it, as a read performed in the cycle of a write does.
+- A register-domain reset clears the count, and an event that comes while the register domain is in reset is not counted, as the bit is not set. An event at the first rising edge of ``axi_clk`` after the domain leaves reset may be kept or dropped, and every later event is counted.
+- A core reset leaves the count as it is. An event raised in the core cycle before the core domain enters reset may be dropped, since the reset cuts its pulse short, and the bit and the count then stay as they were.
+- The count and the bit change at the same ``axi_clk`` edges and are cleared by the same writes and resets, so IRQ_STATUS.RES_PRED_ERROR is 1 exactly while the count is above 0. Each event is a pulse of two core cycles, which one ``axi_clk`` edge samples once, and the first beats of two macroblocks are at least ``BEATS`` core cycles apart, so outside the resets above no event is lost or counted twice.
 
 A picture started with RES_PRED at 1 behaves as the rest of this document describes, and RES_PRED_ERROR is never set by it. A write to PICTURE while a picture runs affects only the next picture. A write during a core reset is kept, since the register domain keeps running, and the core's own copy returns to 1 with its reset. A register-domain reset returns RES_PRED to 1, so the driver must write it again before the next picture without residual prediction. The control has no effect on BIST or scan.
 

@@ -62,6 +62,11 @@ Picture control
 
 A picture starts with a START write and ends when its last reconstructed beat has been taken and its last motion answer given (``doc/interface.rst``, Register interface). At the start the core copies WIDTH, HEIGHT and PICTURE.RES_PRED and empties the line-buffer and stage slots. A picture without residual prediction also ends only when its last base residual block has been taken. Only the contents of the memories survive a picture, and they are never read before they are written again. The input FIFOs keep whatever the sources sent early.
 
+Revisions
+~~~~~~~~~
+
+ID[15:8] gives the revision of the block. Release 1.0 is revision 0x02. Revision 0x03 (release 1.1) adds RES_PRED_COUNT, which counts the macroblocks that have raised RES_PRED_ERROR since the driver last cleared the bit, so that the driver can tell one stray macroblock from a picture whose slice flags were wrong (``doc/interface.rst``, Residual prediction control). The count sits in ``ilp_axi_regs`` on ``axi_clk``. It takes the same event as IRQ_STATUS.RES_PRED_ERROR and is cleared by the same write and reset, so the bit is set exactly while the count is above 0. Revision 3 is made by ECO on the final database of release 1.0 and keeps its pins, outline and placement (``eco/rev3/README.rst``).
+
 Design
 ------
 
@@ -100,7 +105,7 @@ Units
    * - ``ilp_sram_512x64``
      - one macro with its clock gate, input registers, read capture register and BIST pins; five instances
    * - ``ilp_axi_regs``
-     - AXI4-Lite slave and registers on ``axi_clk``
+     - AXI4-Lite slave and registers on ``axi_clk``, with RES_PRED_COUNT from revision 3
    * - ``ilp_bist``
      - BIST boundary registers, mode changes and read-data select
    * - ``ilp_clock_gate``, ``ilp_reset_sync``

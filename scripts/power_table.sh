@@ -12,7 +12,7 @@ slow_corner=slow_1p08V_125C
 slow_scale=1.12
 annotated_limit=95
 prefix=power_table
-out=build/power
+out=$own_build/power
 
 # Check the inputs
 [ -n "$netlist" ] && [ -n "$spef" ] && [ ${#runs[@]} -gt 0 ] || fail "usage: power_table.sh NETLIST SPEF RUN..."

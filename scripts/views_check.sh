@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 views=${1:-}
 odb=${2:-}
-out=build/views-check
+out=${OWN_BUILD:-build}/views-check
 
 fail() {
   echo "FAIL: $*"

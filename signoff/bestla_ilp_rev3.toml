@@ -11,7 +11,7 @@ patience = 3
 related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
-synth = "build/rev3/synth/1_2_yosys.v"
+synth = "build/rev3/flow/results/ihp-sg13g2/bestla_ilp/base/1_2_yosys.v"
 odb = "build/rev3/flow/results/ihp-sg13g2/bestla_ilp/rev3/6_final.odb"
 gds = "build/rev3/flow/results/ihp-sg13g2/bestla_ilp/rev3/6_final.gds"
 
@@ -57,3 +57,27 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
          "s_axi_wstrb[1]", "s_axi_wstrb[3]"]
 reason = "address bits 1:0 are ignored, and these write data bits and byte strobes cover no register field in any register, so writes to them are ignored (doc/interface.rst, register interface)"
+
+# Revision 3 is an ECO on release 1.0's final database: the same pins, outline and placement
+[frozen]
+start = "build/flow/results/ihp-sg13g2/bestla_ilp/eco/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the integrator keeps release 1.0's LEF pins, outline and placement; revision 3 only adds cells in free sites"
+
+# No cell of release 1.0 moves or goes
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Twice the estimate of 180 cells written before the ECO (eco/rev3/README.rst)
+[[goal]]
+figure = "cells_added"
+max = 360
+
+# Nets whose wires the ECO replaced, recorded
+[[goal]]
+figure = "nets_rerouted"

@@ -4,6 +4,10 @@ set -uo pipefail
 caller=$PWD
 cd "$(dirname "${BASH_SOURCE[0]}")/../.."
 
+# Design description and output folder, set apart for a revision of the design
+design_json=${DESIGN_JSON:-design.json}
+own_build=${OWN_BUILD:-build}
+
 # Print the verdict line and stop
 fail() {
   echo "FAIL: $*"

@@ -3,7 +3,7 @@
 source "$(dirname "$0")/common.sh"
 
 netlist=$(from_caller "${1:-}")
-out=build/own/fourstate
+out=$own_build/own/fourstate
 mkdir -p "$out"
 
 # Find the tools and the kit models
@@ -22,9 +22,9 @@ done
 # Pick the design: RTL from design.json, or the given netlist
 if [ -z "$netlist" ]; then
   name=rtl
-  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read design.json"
-  [ "${#design[@]}" -gt 0 ] || fail "design.json lists no RTL"
+  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design_json"'"))["files"]))') \
+    || fail "cannot read $design_json"
+  [ "${#design[@]}" -gt 0 ] || fail "$design_json lists no RTL"
 else
   [ -f "$netlist" ] || fail "missing netlist $netlist"
   name=netlist

@@ -14,7 +14,7 @@ idle_limit=15
 partial_limit=55
 annotated_limit=99
 prefix=power_ratio
-out=build/own/power
+out=$own_build/own/power
 
 # Check the inputs and tools
 [ -n "$netlist" ] || fail "usage: power_ratio.sh NETLIST [SPEF]"

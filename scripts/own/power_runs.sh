@@ -14,8 +14,8 @@ power_setup() {
   for file in "$cells_lib" "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
     [ -f "$file" ] || fail "missing kit file $file"
   done
-  mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
-    || fail "cannot read the bench files from design.json"
+  mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design_json"'"))["bench"]["files"]))') \
+    || fail "cannot read the bench files from $design_json"
   mkdir -p "$out"
 }
 

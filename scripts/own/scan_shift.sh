@@ -4,7 +4,7 @@ source "$(dirname "$0")/common.sh"
 
 netlist=$(from_caller "${1:-}")
 chains=8
-out=build/scan/shift/$(basename "${netlist:-none}" .v)
+out=$own_build/scan/shift/$(basename "${netlist:-none}" .v)
 mkdir -p "$out"
 
 # Find the tools and the kit models
