@@ -209,25 +209,25 @@ for {set bit 0} {$bit < 10} {incr bit} {
 }
 
 # Decode the read of RES_PRED_COUNT (word 7) and of ID (word 0)
-add_cell and2_1 rev3_read_go [list A $q(ar_valid) B $q(ar_ready) X rev3_read_go]
-add_cell nor4_1 rev3_read_high [list A $q(ar9) B $q(ar8) C $q(ar7) D $q(ar6) Y rev3_read_high_zero]
-add_cell nor3_1 rev3_read_middle [list A $q(ar5) B $q(ar4) C $q(ar3) Y rev3_read_middle_zero]
-add_cell and2_1 rev3_read_upper [list A rev3_read_high_zero B rev3_read_middle_zero X rev3_read_upper_zero]
-add_cell and3_1 rev3_read_low_ones [list A $q(ar2) B $q(ar1) C $q(ar0) X rev3_read_low_ones]
-add_cell nor3_1 rev3_read_low_zero [list A $q(ar2) B $q(ar1) C $q(ar0) Y rev3_read_low_zero]
-add_cell and2_1 rev3_select_count [list A rev3_read_upper_zero B rev3_read_low_ones X rev3_select_count]
-add_cell and2_1 rev3_select_id [list A rev3_read_upper_zero B rev3_read_low_zero X rev3_select_id]
-add_cell and2_1 rev3_read_count [list A rev3_select_count B rev3_read_go X rev3_read_count]
+add_cell and2_1 eco_read_go [list A $q(ar_valid) B $q(ar_ready) X rev3_read_go]
+add_cell nor4_1 eco_read_high [list A $q(ar9) B $q(ar8) C $q(ar7) D $q(ar6) Y rev3_read_high_zero]
+add_cell nor3_1 eco_read_middle [list A $q(ar5) B $q(ar4) C $q(ar3) Y rev3_read_middle_zero]
+add_cell and2_1 eco_read_upper [list A rev3_read_high_zero B rev3_read_middle_zero X rev3_read_upper_zero]
+add_cell and3_1 eco_read_low_ones [list A $q(ar2) B $q(ar1) C $q(ar0) X rev3_read_low_ones]
+add_cell nor3_1 eco_read_low_zero [list A $q(ar2) B $q(ar1) C $q(ar0) Y rev3_read_low_zero]
+add_cell and2_1 eco_select_count [list A rev3_read_upper_zero B rev3_read_low_ones X rev3_select_count]
+add_cell and2_1 eco_select_id [list A rev3_read_upper_zero B rev3_read_low_zero X rev3_select_id]
+add_cell and2_1 eco_read_count [list A rev3_select_count B rev3_read_go X rev3_read_count]
 
 # Decode the write that clears IRQ_STATUS.RES_PRED_ERROR (word 4, byte 0, bit 3)
-add_cell a21o_1 rev3_aw_present [list A1 $q(aw_valid) A2 $q(aw_ready) B1 $q(aw_held) X rev3_aw_present]
-add_cell a21o_1 rev3_w_present [list A1 $q(w_valid) A2 $q(w_ready) B1 $q(w_held) X rev3_w_present]
-add_cell nor4_1 rev3_write_high [list A $q(aw9) B $q(aw8) C $q(aw7) D $q(aw6) Y rev3_write_high_zero]
-add_cell nor3_1 rev3_write_middle [list A $q(aw5) B $q(aw4) C $q(aw3) Y rev3_write_middle_zero]
-add_cell nor2_1 rev3_write_low [list A $q(aw1) B $q(aw0) Y rev3_write_low_zero]
-add_cell and4_1 rev3_write_word [list A rev3_write_high_zero B rev3_write_middle_zero C $q(aw2) D rev3_write_low_zero X rev3_write_word]
-add_cell and4_1 rev3_write_bit [list A rev3_aw_present B rev3_w_present C $q(w_byte0) D $q(w_low3) X rev3_write_bit]
-add_cell and2_1 rev3_clear [list A rev3_write_word B rev3_write_bit X rev3_clear]
+add_cell a21o_1 eco_aw_present [list A1 $q(aw_valid) A2 $q(aw_ready) B1 $q(aw_held) X rev3_aw_present]
+add_cell a21o_1 eco_w_present [list A1 $q(w_valid) A2 $q(w_ready) B1 $q(w_held) X rev3_w_present]
+add_cell nor4_1 eco_write_high [list A $q(aw9) B $q(aw8) C $q(aw7) D $q(aw6) Y rev3_write_high_zero]
+add_cell nor3_1 eco_write_middle [list A $q(aw5) B $q(aw4) C $q(aw3) Y rev3_write_middle_zero]
+add_cell nor2_1 eco_write_low [list A $q(aw1) B $q(aw0) Y rev3_write_low_zero]
+add_cell and4_1 eco_write_word [list A rev3_write_high_zero B rev3_write_middle_zero C $q(aw2) D rev3_write_low_zero X rev3_write_word]
+add_cell and4_1 eco_write_bit [list A rev3_aw_present B rev3_w_present C $q(w_byte0) D $q(w_low3) X rev3_write_bit]
+add_cell and2_1 eco_clear [list A rev3_write_word B rev3_write_bit X rev3_clear]
 
 # Count the events, saturating at all ones. Each bit toggles when the event comes and every lower bit is
 # 1, with the carry chain built from the register outputs alone, so that the event, which crosses from
@@ -238,28 +238,28 @@ for {set bit 0} {$bit < 16} {incr bit} {
     [list Q rev3_count_$bit D rev3_count_next_$bit]]
   lappend count_flops $flop
 }
-add_cell and4_1 rev3_ones_0 [list A rev3_count_0 B rev3_count_1 C rev3_count_2 D rev3_count_3 X rev3_ones_0]
-add_cell and4_1 rev3_ones_1 [list A rev3_count_4 B rev3_count_5 C rev3_count_6 D rev3_count_7 X rev3_ones_1]
-add_cell and4_1 rev3_ones_2 [list A rev3_count_8 B rev3_count_9 C rev3_count_10 D rev3_count_11 X rev3_ones_2]
-add_cell and4_1 rev3_ones_3 [list A rev3_count_12 B rev3_count_13 C rev3_count_14 D rev3_count_15 X rev3_ones_3]
-add_cell and4_1 rev3_ones [list A rev3_ones_0 B rev3_ones_1 C rev3_ones_2 D rev3_ones_3 X rev3_all_ones]
+add_cell and4_1 eco_ones_0 [list A rev3_count_0 B rev3_count_1 C rev3_count_2 D rev3_count_3 X rev3_ones_0]
+add_cell and4_1 eco_ones_1 [list A rev3_count_4 B rev3_count_5 C rev3_count_6 D rev3_count_7 X rev3_ones_1]
+add_cell and4_1 eco_ones_2 [list A rev3_count_8 B rev3_count_9 C rev3_count_10 D rev3_count_11 X rev3_ones_2]
+add_cell and4_1 eco_ones_3 [list A rev3_count_12 B rev3_count_13 C rev3_count_14 D rev3_count_15 X rev3_ones_3]
+add_cell and4_1 eco_ones [list A rev3_ones_0 B rev3_ones_1 C rev3_ones_2 D rev3_ones_3 X rev3_all_ones]
 
 # Take the event through a buffer of its own and three leaves, since the count reads it at 17 pins
-add_cell buf_2 rev3_event [list A $event X rev3_event]
+add_cell buf_2 eco_event [list A $event X rev3_event]
 for {set leaf 0} {$leaf < 3} {incr leaf} {
-  add_cell buf_1 rev3_event_$leaf [list A rev3_event X rev3_event_$leaf]
+  add_cell buf_1 eco_event_$leaf [list A rev3_event X rev3_event_$leaf]
 }
-add_cell nor2b_1 rev3_increment [list A rev3_all_ones B_N rev3_event_0 Y rev3_increment]
-add_cell xor2_1 rev3_toggle_0 [list A rev3_count_0 B rev3_increment X rev3_toggled_0]
-add_cell mux2_1 rev3_next_0 [list A0 rev3_toggled_0 A1 rev3_event_0 S rev3_clear X rev3_count_next_0]
-add_cell nor2b_1 rev3_carry_1 [list A rev3_all_ones B_N rev3_count_0 Y rev3_carry_1]
+add_cell nor2b_1 eco_increment [list A rev3_all_ones B_N rev3_event_0 Y rev3_increment]
+add_cell xor2_1 eco_toggle_0 [list A rev3_count_0 B rev3_increment X rev3_toggled_0]
+add_cell mux2_1 eco_next_0 [list A0 rev3_toggled_0 A1 rev3_event_0 S rev3_clear X rev3_count_next_0]
+add_cell nor2b_1 eco_carry_1 [list A rev3_all_ones B_N rev3_count_0 Y rev3_carry_1]
 for {set bit 1} {$bit < 16} {incr bit} {
   if {$bit > 1} {
-    add_cell and2_1 rev3_carry_$bit [list A rev3_carry_[expr {$bit - 1}] B rev3_count_[expr {$bit - 1}] X rev3_carry_$bit]
+    add_cell and2_1 eco_carry_$bit [list A rev3_carry_[expr {$bit - 1}] B rev3_count_[expr {$bit - 1}] X rev3_carry_$bit]
   }
-  add_cell and2_1 rev3_step_$bit [list A rev3_carry_$bit B rev3_event_[expr {$bit / 6}] X rev3_step_$bit]
-  add_cell xor2_1 rev3_toggle_$bit [list A rev3_count_$bit B rev3_step_$bit X rev3_toggled_$bit]
-  add_cell nor2b_1 rev3_next_$bit [list A rev3_clear B_N rev3_toggled_$bit Y rev3_count_next_$bit]
+  add_cell and2_1 eco_step_$bit [list A rev3_carry_$bit B rev3_event_[expr {$bit / 6}] X rev3_step_$bit]
+  add_cell xor2_1 eco_toggle_$bit [list A rev3_count_$bit B rev3_step_$bit X rev3_toggled_$bit]
+  add_cell nor2b_1 eco_next_$bit [list A rev3_clear B_N rev3_toggled_$bit Y rev3_count_next_$bit]
 }
 
 # Return the count on read data bits 0 to 15. Bits 0 to 6 and 9 have registers in the release: OR the
@@ -270,7 +270,7 @@ for {set bit 0} {$bit < 7} {incr bit} {
   set data [[register "u_regs.s_axi_rdata\[$bit\]"] findITerm D]
   set old [$data getNet]
   $data disconnect
-  add_cell a21o_1 rev3_read_data_$bit [list A1 rev3_read_count A2 rev3_count_$bit B1 $old X rev3_read_data_$bit]
+  add_cell a21o_1 eco_read_data_$bit [list A1 rev3_read_count A2 rev3_count_$bit B1 $old X rev3_read_data_$bit]
   $data connect [net_named rev3_read_data_$bit]
 }
 set data_flops {}
@@ -282,14 +282,14 @@ foreach bit {7 8 10 11 12 13 14 15} {
     }
   }
   if {$bit == 8} {
-    add_cell a21o_1 rev3_read_value_$bit [list A1 rev3_select_count A2 rev3_count_$bit B1 rev3_select_id X rev3_read_value_$bit]
+    add_cell a21o_1 eco_read_value_$bit [list A1 rev3_select_count A2 rev3_count_$bit B1 rev3_select_id X rev3_read_value_$bit]
   } else {
-    add_cell and2_1 rev3_read_value_$bit [list A rev3_select_count B rev3_count_$bit X rev3_read_value_$bit]
+    add_cell and2_1 eco_read_value_$bit [list A rev3_select_count B rev3_count_$bit X rev3_read_value_$bit]
   }
-  add_cell mux2_1 rev3_read_hold_$bit [list A0 rev3_read_q_$bit A1 rev3_read_value_$bit S rev3_read_go X rev3_read_next_$bit]
+  add_cell mux2_1 eco_read_hold_$bit [list A0 rev3_read_q_$bit A1 rev3_read_value_$bit S rev3_read_go X rev3_read_next_$bit]
   lappend data_flops [add_cell sdfrbpq_1 "u_regs.s_axi_rdata\\\[$bit\\\]\$_DFFE_PN0P_" \
     [list Q rev3_read_q_$bit D rev3_read_next_$bit]]
-  add_cell buf_1 rev3_output_$bit [list A rev3_read_q_$bit X $port]
+  add_cell buf_1 eco_output_$bit [list A rev3_read_q_$bit X $port]
 }
 
 # Return the driver and the loads of a net
@@ -352,7 +352,7 @@ set gate_net [[$branch findITerm A] getNet]
 if {[load_count $gate_net] >= 8} {
   error "rev3: the read data gate's driver has no room"
 }
-add_cell [string range [[$branch getMaster] getName] 7 end] rev3_read_clock_branch [list A $gate_net X rev3_read_clock]
+add_cell [string range [[$branch getMaster] getName] 7 end] eco_read_clock_branch [list A $gate_net X rev3_read_clock]
 foreach flop $data_flops {
   [$flop findITerm CLK] connect [net_named rev3_read_clock]
 }
@@ -367,12 +367,12 @@ foreach {kind pin source} [list reset RESET_B $reset_net scan_enable SCE $enable
   if {[load_count $source] >= 8} {
     error "rev3: [$source getName] has no room for the $kind buffer"
   }
-  add_cell buf_1 rev3_${kind}_root [list A $source X rev3_${kind}_root]
+  add_cell buf_1 eco_${kind}_root [list A $source X rev3_${kind}_root]
   set index 0
   foreach flop [concat $count_flops $data_flops] {
     set leaf [expr {$index / 8}]
     if {$index % 8 == 0} {
-      add_cell buf_1 rev3_${kind}_$leaf [list A rev3_${kind}_root X rev3_${kind}_$leaf]
+      add_cell buf_1 eco_${kind}_$leaf [list A rev3_${kind}_root X rev3_${kind}_$leaf]
     }
     [$flop findITerm $pin] connect [net_named rev3_${kind}_$leaf]
     incr index
@@ -575,9 +575,12 @@ if {![design_is_routed]} {
 set added 0
 set resized 0
 foreach instance [changed_cells] {
+  if {[[$instance getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[dict exists $released [$instance getName]]} {
     incr resized
-  } elseif {[[$instance getMaster] getType] ne "CORE_SPACER"} {
+  } else {
     incr added
   }
 }
