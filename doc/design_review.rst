@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and the plan. A second review of the plan added four cases (S1 to S4). The per-picture residual prediction control was reviewed from its specification before its RTL, by an engineer who had no part in it (P1 to P12). Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it. Run names are those of ``design.json`` (a run may hold several tests, such as ``motion,late``), and flow runs are recorded in ``runs/``.
+The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and the plan. A second review of the plan added four cases (S1 to S4). The per-picture residual prediction control was reviewed from its specification before its RTL, by an engineer who had no part in it (P1 to P12). Revision 3's RES_PRED_COUNT was attacked from the requirements and the changed interface by an engineer who had no part in it, with a unit testbench of the register unit written from the interface (C1 to C8, ``tests/unit/run_rev3.sh``, named tests in quotes). Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it. Run names are those of ``design.json`` (a run may hold several tests, such as ``motion,late``), and flow runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,43 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - minor
      - ``partial`` is the bounded run (control off), ``partial_on`` the unbounded one, both with the base source offering every block.
      - ``scripts/own/power_ratio.sh``, ``make power``
+   * - C1
+     - An event in the cycle of the write that clears RES_PRED_ERROR must leave the count at 1, as it leaves the bit set, or the count and the bit part.
+     - serious
+     - The clear loads the event itself into the count. The interface states the rule.
+     - unit test "event in the cycle of the clearing write", in three bus orders and both pulse phases; ``registers`` (the clearing write swept over 24 cycles around a lone event, a count of 1 at the event's cycle)
+   * - C2
+     - The interface said that a read in an event's cycle returns the count from before it, but not the bit.
+     - minor
+     - A read in the cycle of an event returns IRQ_STATUS and RES_PRED_COUNT from before it.
+     - unit tests "event in the cycle of a read of the count" and "read, clearing write and event in one cycle"; ``registers`` (a read swept over 24 cycles around a lone event)
+   * - C3
+     - An event pulse of two core cycles can span two ``axi_clk`` cycles, so "the cycle of an event" was not defined.
+     - minor
+     - An event belongs to the ``axi_clk`` cycle that ends at the one edge at which its pulse is high.
+     - unit test "two-core-cycle event at each phase counted once" (both phases, five output delays, 40 events two core cycles apart)
+   * - C4
+     - The interface claimed that no event is lost, but a core reset that cuts a pulse to one core cycle can drop it.
+     - minor
+     - The interface says that such an event may be dropped, and the bit and the count then stay as they were.
+     - unit test "event pulse cut to one core cycle" (dropped at one phase, counted once at the other, the bit always agreeing); not shown at the top level, since ``resets`` does not place a core reset on an event's cycle
+   * - C5
+     - An event at the edge at which the register domain leaves reset had no stated outcome for the count.
+     - minor
+     - It may be kept or dropped, and every later event is counted.
+     - unit test "first event after register reset"; ``resets`` (a register reset over the events of two macroblocks, the count cleared and only later events counted)
+   * - C6
+     - At the end of a scan test the reset synchronizers hold scan values, so a domain can leave reset for a cycle as ``test_mode`` falls if the resets are released with it.
+     - medium
+     - The interface and the integration notes ask for both resets to be held low for at least four cycles of each clock after ``test_mode`` falls. This applies to release 1.0 as well, whose RTL is unchanged.
+     - not covered: ``scripts/own/scan_shift.sh`` shifts the chains but does not leave scan test
+   * - C7
+     - Saturation at 0xFFFF needs 65,535 events, about 480 s of simulation, so the top-level testbench cannot reach it.
+     - minor
+     - The count saturates, and the rule is in the interface.
+     - unit test "saturation at 0xFFFF, no wrap, then clear" (0xFFFE to 0xFFFF, six more events, clear with and without an event); the reference model's self-test; not at the top level
+   * - C8
+     - Two macroblocks' events closer than two core cycles would merge into one pulse.
+     - minor
+     - None needed: first beats are at least ``BEATS`` core cycles apart (48 at eight lanes), and the pulse stretcher needs three.
+     - ``stalls`` (seven events behind random stalls, the count polled during the picture)

@@ -207,7 +207,8 @@ The AXI4-Lite slave has 32-bit data and a 12-bit byte address, and runs on ``axi
      - ``s_axi_rvalid`` (out), ``s_axi_rready`` (in), ``s_axi_rdata[31:0]`` (out), ``s_axi_rresp[1:0]`` (out)
    * - interrupt
      - ``irq`` (out)
- ``irq`` is high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
+
+``irq`` is high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
 
 .. list-table::
    :header-rows: 1
