@@ -186,7 +186,7 @@ rev3-eco: final rev3-synth
 
 # Sign-off of revision 3 beside the project's own checks on its layout, run as for release 1.0
 .PHONY: rev3-signoff rev3-signoff-run rev3-own-checks rev3-own-clock-tree rev3-function rev3-units rev3-views rev3-power
-REV3_OWN = DESIGN_JSON=eco/rev3/design.json OWN_BUILD=build/rev3
+REV3_OWN = DESIGN_JSON=eco/rev3/design.json OWN_BUILD=build/rev3 ID_REVISION=3
 REV3_SIGNOFF_SPEF := build/signoff/bestla_ilp_rev3/parasitics
 rev3-signoff: rev3
 	@status=0; \

@@ -43,7 +43,7 @@ echo "fourstate: $name, ${#design[@]} design files"
 
 # Compile; the kit models give 'sorry' notes about their specify blocks and Icarus about constant selects
 echo "fourstate: compiling"
-if ! iverilog -g2012 -DFUNCTIONAL -o "$out/$name.vvp" -s tb_fourstate \
+if ! iverilog -g2012 -DFUNCTIONAL -Ptb_fourstate.REVISION="${ID_REVISION:-2}" -o "$out/$name.vvp" -s tb_fourstate \
     tests/own/tb_fourstate.sv "${design[@]}" "${models[@]}" 2> "$out/$name.compile.log"; then
   grep -v 'sorry:' "$out/$name.compile.log" | head -20
   fail "the $name does not compile in Icarus"

@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module tb_fourstate;
+module tb_fourstate #(
+  parameter int REVISION = 2
+);
 
   localparam int LANES = 4;
   localparam real CORE_PERIOD = 8.333;
@@ -266,7 +268,7 @@ module tb_fourstate;
     $display("[%0t] %0d idle core cycles done", $realtime, IDLE_CYCLES);
 
     // Make a short register access
-    expect_read(12'h000, 32'h494c_0200, 32'hffff_ff00);
+    expect_read(12'h000, {16'h494c, 8'(REVISION), 8'h00}, 32'hffff_ff00);
     axi_write(12'h008, 32'h0002_0004);
     expect_read(12'h008, 32'h0002_0004, 32'hffff_ffff);
     axi_write(12'h014, 32'h0000_0007);
