@@ -92,19 +92,22 @@ set ::centre_y [expr {$sum_y / $count}]
 puts "rev3: register unit centre at ([expr {$::centre_x / $dbu}], [expr {$::centre_y / $dbu}]) um, $count registers"
 
 # Free the fill in a window around it, so that the new cells take free sites there only
-set window [expr {75 * $dbu}]
-set freed 0
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getType] ne "CORE_SPACER"} {
-    continue
+proc free_fill {} {
+  set window [expr {75 * [$::block getDbUnitsPerMicron]}]
+  set freed 0
+  foreach instance [$::block getInsts] {
+    if {[[$instance getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    lassign [$instance getLocation] x y
+    if {abs($x - $::centre_x) < $window && abs($y - $::centre_y) < $window} {
+      odb::dbInst_destroy $instance
+      incr freed
+    }
   }
-  lassign [$instance getLocation] x y
-  if {abs($x - $::centre_x) < $window && abs($y - $::centre_y) < $window} {
-    odb::dbInst_destroy $instance
-    incr freed
-  }
+  puts "rev3: $freed fill cells freed in a 150 um window"
 }
-puts "rev3: $freed fill cells freed in a [expr {2 * $window / $dbu}] um window"
+free_fill
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -262,10 +265,10 @@ for {set bit 1} {$bit < 16} {incr bit} {
   add_cell nor2b_1 eco_next_$bit [list A rev3_clear B_N rev3_toggled_$bit Y rev3_count_next_$bit]
 }
 
-# Return the count on read data bits 0 to 15. Bits 0 to 6 and 9 have registers in the release: OR the
-# count into the data that bits 0 to 6 load, which is 0 for word 7. Bits 7, 8 and 10 to 15 were held
-# low by tie cells: give each a register and an output buffer, with bit 8 also set for ID, whose
-# revision is now 0x03.
+# Return the count on read data bits 0 to 15. Bits 0 to 6 have registers in the release: OR the count
+# into the data that they load, which is 0 for word 7. Bits 7, 8 and 10 to 15 were held low by tie
+# cells, and bit 9 shared the register of the ID bits 24, 27 and 30: give each a register of its own,
+# with bits 8 and 9 also set for ID, whose revision is now 0x03. The tie cells stay where they are.
 for {set bit 0} {$bit < 7} {incr bit} {
   set data [[register "u_regs.s_axi_rdata\[$bit\]"] findITerm D]
   set old [$data getNet]
@@ -274,14 +277,8 @@ for {set bit 0} {$bit < 7} {incr bit} {
   $data connect [net_named rev3_read_data_$bit]
 }
 set data_flops {}
-foreach bit {7 8 10 11 12 13 14 15} {
-  set port [[$block findBTerm "s_axi_rdata\[$bit\]"] getNet]
-  foreach pin [$port getITerms] {
-    if {[string match sg13g2_tielo [[[$pin getInst] getMaster] getName]]} {
-      $pin disconnect
-    }
-  }
-  if {$bit == 8} {
+foreach bit {7 8 9 10 11 12 13 14 15} {
+  if {$bit == 8 || $bit == 9} {
     add_cell a21o_1 eco_read_value_$bit [list A1 rev3_select_count A2 rev3_count_$bit B1 rev3_select_id X rev3_read_value_$bit]
   } else {
     add_cell and2_1 eco_read_value_$bit [list A rev3_select_count B rev3_count_$bit X rev3_read_value_$bit]
@@ -289,6 +286,22 @@ foreach bit {7 8 10 11 12 13 14 15} {
   add_cell mux2_1 eco_read_hold_$bit [list A0 rev3_read_q_$bit A1 rev3_read_value_$bit S rev3_read_go X rev3_read_next_$bit]
   lappend data_flops [add_cell sdfrbpq_1 "u_regs.s_axi_rdata\\\[$bit\\\]\$_DFFE_PN0P_" \
     [list Q rev3_read_q_$bit D rev3_read_next_$bit]]
+  set port [[$block findBTerm "s_axi_rdata\[$bit\]"] getNet]
+  if {$bit == 9} {
+    foreach pin [$port getITerms] {
+      if {[$pin isOutputSignal]} {
+        set buffer [[$pin getInst] findITerm A]
+      }
+    }
+    $buffer disconnect
+    $buffer connect [net_named rev3_read_q_$bit]
+    continue
+  }
+  foreach pin [$port getITerms] {
+    if {[string match sg13g2_tielo [[[$pin getInst] getMaster] getName]]} {
+      $pin disconnect
+    }
+  }
   add_cell buf_1 eco_output_$bit [list A rev3_read_q_$bit X $port]
 }
 
@@ -315,50 +328,63 @@ proc distance {instance x y} {
   return [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
 }
 
-# Clock the count from the leaves of the register unit's ungated tree, filling each to the fanout
-# limit of 8, nearest first, so that the count's registers see the same clock as IRQ_STATUS
-set leaves {}
-foreach net [$block getNets] {
-  if {[string match {clknet_*_axi_clk_regs} [$net getName]] && [llength [$net getITerms]] > 0} {
-    set driver [driver_of $net]
-    if {$driver ne "" && [string match {clkbuf_*__f_axi_clk_regs} [$driver getName]]} {
-      lappend leaves $net
-    }
+# Legalize the new logic and registers in the freed sites beside the register unit
+place_changed
+
+# Hang registers from a source net through leaf buffers of at most eight loads each, grouped along x
+# and placed at their registers' centroid
+proc hang {flops pin source master prefix {per_leaf 8}} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend keyed [list $x $y $flop]
   }
-}
-puts "rev3: [llength $leaves] leaves of the register unit's clock"
-foreach flop $count_flops {
-  set best ""
-  foreach net $leaves {
-    if {[load_count $net] >= 8} {
-      continue
+  set ordered [lmap item [lsort -integer -index 0 $keyed] {lindex $item 2}]
+  set leaves [expr {([llength $ordered] + $per_leaf - 1) / $per_leaf}]
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set group [lrange $ordered [expr {$leaf * [llength $ordered] / $leaves}] \
+      [expr {($leaf + 1) * [llength $ordered] / $leaves - 1}]]
+    set net rev3_[string range $prefix 4 end]_$leaf
+    set buffer [add_cell $master ${prefix}_$leaf [list A $source X $net]]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      [$flop findITerm $pin] connect [net_named $net]
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    set far [distance [driver_of $net] $::centre_x $::centre_y]
-    if {$best eq "" || $far < $best_far} {
-      set best $net
-      set best_far $far
-    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
   }
-  if {$best eq ""} {
-    error "rev3: no leaf of the register unit's clock has room"
-  }
-  [$flop findITerm CLK] connect $best
 }
 
-# Clock the new read data registers from a third branch below the read data gate's driver, a copy of
-# the branch that clocks bit 0
+# Clock the count from a branch of its own beside the register unit's ungated tree: a copy of that
+# tree's root buffer on the same net, then two leaves, so that the count sees the same depth of
+# clock as IRQ_STATUS. Filling the tree's own leaves to eight loads took their clock pins to 200 ps
+# of slew at the typical corner (run 023).
+set leaf_net [[[register {u_regs.irq_status[3]}] findITerm CLK] getNet]
+set tree_root [driver_of [[[driver_of $leaf_net] findITerm A] getNet]]
+set tree_net [[$tree_root findITerm A] getNet]
+if {[load_count $tree_net] >= 8} {
+  error "rev3: the register unit's clock root has no room"
+}
+set count_root [add_cell [string range [[$tree_root getMaster] getName] 7 end] eco_count_clock \
+  [list A $tree_net X rev3_count_clock]]
+$count_root setLocation {*}[$tree_root getLocation]
+hang $count_flops CLK [net_named rev3_count_clock] buf_4 eco_count_clock_leaf
+puts "rev3: count clocked below [$tree_net getName], beside [$tree_root getName]"
+
+# Clock the new read data registers from two more branches below the read data gate's driver, copies
+# of the branch that clocks bit 0
 set branch [driver_of [[[register {u_regs.s_axi_rdata[0]}] findITerm CLK] getNet]]
 set gate_net [[$branch findITerm A] getNet]
-if {[load_count $gate_net] >= 8} {
+if {[load_count $gate_net] > 6} {
   error "rev3: the read data gate's driver has no room"
 }
-add_cell [string range [[$branch getMaster] getName] 7 end] eco_read_clock_branch [list A $gate_net X rev3_read_clock]
-foreach flop $data_flops {
-  [$flop findITerm CLK] connect [net_named rev3_read_clock]
-}
+hang $data_flops CLK $gate_net [string range [[$branch getMaster] getName] 7 end] eco_read_clock
 
-# Give the new registers their reset and scan enable through buffers of their own, three leaves of
-# eight below one buffer, taken from the register unit's reset and from the scan enable net that feeds
+# Give the new registers their reset and scan enable through buffers of their own, leaves of eight
+# below one buffer, taken from the register unit's reset and from the scan enable net that feeds
 # IRQ_STATUS's registers one level up
 set reset_net [[[register {u_regs.s_axi_rdata[0]}] findITerm RESET_B] getNet]
 set enable_net [[driver_of [[[register {u_regs.irq_status[3]}] findITerm SCE] getNet]] findITerm A]
@@ -368,15 +394,7 @@ foreach {kind pin source} [list reset RESET_B $reset_net scan_enable SCE $enable
     error "rev3: [$source getName] has no room for the $kind buffer"
   }
   add_cell buf_1 eco_${kind}_root [list A $source X rev3_${kind}_root]
-  set index 0
-  foreach flop [concat $count_flops $data_flops] {
-    set leaf [expr {$index / 8}]
-    if {$index % 8 == 0} {
-      add_cell buf_1 eco_${kind}_$leaf [list A rev3_${kind}_root X rev3_${kind}_$leaf]
-    }
-    [$flop findITerm $pin] connect [net_named rev3_${kind}_$leaf]
-    incr index
-  }
+  hang [concat $count_flops $data_flops] $pin [net_named rev3_${kind}_root] buf_1 eco_$kind
 }
 puts "rev3: [llength $::added] cells added"
 
@@ -387,7 +405,7 @@ foreach net [touched_nets $::added] {
   }
 }
 
-# Legalize the new cells in the freed sites beside the register unit
+# Legalize the buffers
 place_changed
 
 # Link the new registers into chain 7 where it passes nearest to them, in order along a snake of 10 um
@@ -531,44 +549,54 @@ proc route_changed {} {
     global_route -end_incremental
   }
 }
+# Repair antennas on the touched nets, fill the freed sites again and write the database. Extraction
+# drops the detailed router's patch wires from the database in memory, so the database is written
+# before it: run 022 was written after it and lost 8,126 patches.
+proc finish_route {} {
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    global_route -start_incremental
+    repair_antennas
+    place_changed
+    route_changed
+    incr rounds
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if {![design_is_routed]} {
+    error "rev3: the design has unrouted nets"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
 route_changed
+finish_route
 
 # Time the routed change on extracted wires, and repair it on the new cells and touched nets. The hold
 # margin is half the release ECO's, because the release's own worst hold path (+0.045 ns) would
-# otherwise send the repair after endpoints that it must not touch.
+# otherwise send the repair after endpoints that it must not touch. A repair is routed again, which
+# puts the patches back, since the detailed router checks every region in its first iteration.
 read_extracted
 report_state "routed"
 set before [llength [changed_cells]]
 global_route -start_incremental
 hold_release
-repair_design -slew_margin 10 -cap_margin 10
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  puts "rev3: repair_design stopped: $message"
+}
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 free_release
 if {[llength [changed_cells]] != $before} {
-  place_changed
   puts "rev3: timing repair added or resized [expr {[llength [changed_cells]] - $before}] cells"
+  free_fill
+  place_changed
   route_changed
+  finish_route
   read_extracted
   report_state "repaired and routed"
 } else {
   global_route -end_incremental
-}
-
-# Repair antennas on the touched nets, then fill the freed sites again
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  global_route -start_incremental
-  repair_antennas
-  place_changed
-  route_changed
-  incr rounds
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "rev3: the design has unrouted nets"
 }
 
 # Count the change against the release
@@ -585,7 +613,6 @@ foreach instance [changed_cells] {
   }
 }
 set removed 0
-set moved 0
 dict for {name master} $released {
   set instance [$block findInst $name]
   if {$instance eq "NULL"} {
@@ -595,8 +622,3 @@ dict for {name master} $released {
   }
 }
 puts "rev3: $added cells added, $resized resized, $removed removed, [llength $::rerouted] nets rerouted"
-
-# Write the database before the closing extraction, which drops the router's patch wires
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-read_extracted
-report_state "final"
