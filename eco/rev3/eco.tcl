@@ -268,7 +268,9 @@ for {set bit 1} {$bit < 16} {incr bit} {
 # Return the count on read data bits 0 to 15. Bits 0 to 6 have registers in the release: OR the count
 # into the data that they load, which is 0 for word 7. Bits 7, 8 and 10 to 15 were held low by tie
 # cells, and bit 9 shared the register of the ID bits 24, 27 and 30: give each a register of its own,
-# with bits 8 and 9 also set for ID, whose revision is now 0x03. The tie cells stay where they are.
+# with bits 8 and 9 also set for ID, whose revision is now 0x03. The tie cells stay where they are, each
+# on a net of its own without loads, since a cell with no connection at all drops out of the netlist
+# and counts as removed (run 023).
 for {set bit 0} {$bit < 7} {incr bit} {
   set data [[register "u_regs.s_axi_rdata\[$bit\]"] findITerm D]
   set old [$data getNet]
@@ -300,6 +302,7 @@ foreach bit {7 8 9 10 11 12 13 14 15} {
   foreach pin [$port getITerms] {
     if {[string match sg13g2_tielo [[[$pin getInst] getMaster] getName]]} {
       $pin disconnect
+      $pin connect [net_named rev3_spare_low_$bit]
     }
   }
   add_cell buf_1 eco_output_$bit [list A rev3_read_q_$bit X $port]
