@@ -192,3 +192,8 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - minor
      - None needed: first beats are at least ``BEATS`` core cycles apart (48 at eight lanes), and the pulse stretcher needs three.
      - ``stalls`` (seven events behind random stalls, the count polled during the picture)
+   * - C9
+     - The testbench's counts stay below 16, so a gate-level run cannot show a wrong connection of count bits 4 to 15 in the ECO's netlist. Run 023's layout returned ID bit 9 for the count's bit 9 and passed every gate-level run.
+     - serious
+     - Equivalence of the ECO layout with the patched synthesis is the check for these bits. It failed on ``s_axi_rdata[9]`` and the ECO was mended (``runs/022-rev3-eco.rst``).
+     - sign-off ``equiv`` and ``rtl`` of the revision 3 layout; the unit test "saturation at 0xFFFF, no wrap, then clear" on the RTL
