@@ -196,6 +196,6 @@ Scan is full, with eight chains. In scan shift both clock ports carry the 25 MHz
      - 1,656 each
    * - 7
      - ``axi_clk``
-     - 94 in release 1.0, 118 in release 1.1 (revision 3 adds 24 registers)
+     - 94 in release 1.0, 119 in release 1.1 (revision 3 adds 25 registers)
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. To leave scan test, hold both resets low while ``test_mode`` falls and for at least four cycles of each clock after it, because scan leaves arbitrary values in every register, the SRAMs' BIST enables and the reset synchronizers included.
