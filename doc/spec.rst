@@ -251,6 +251,80 @@ The table gives the measured power of the run 021 layout (commit ff612be) at the
      - 84.4 %
      - 100.00 %
 
+
+Revision 3 (release 1.1, run 024) adds 167 cells, 25 of them registers on ``axi_clk`` that the ECO leaves ungated, since a clock gate would be a second gated branch to balance by hand for a register that changes a few times a picture. ``make rev3-power`` generated the table below in a clean clone of commit a49fd08 (``runs/022-rev3-eco.rst``). Full load rises by 0.075 mW to 14.184 mW and idle by 0.083 mW to 1.976 mW, nearly all in the clock network and the registers. Partial load with the control off stays at 53.0 % of full load, and idle standard-cell power at 13.9 % (``scripts/own/power_ratio.sh`` on the revision 3 layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Clock network
+     - Registers
+     - Combinational logic
+     - SRAMs (estimate)
+     - Leakage
+     - Total
+     - Of full load
+     - Pins annotated
+   * - Full load
+     - typ_1p20V_25C
+     - 3.662
+     - 8.020
+     - 2.351
+     - 0.132
+     - 0.018
+     - 14.184
+     - 100.0 %
+     - 100.00 %
+   * - Idle
+     - typ_1p20V_25C
+     - 1.080
+     - 0.869
+     - 0.010
+     - 0.000
+     - 0.018
+     - 1.976
+     - 13.9 %
+     - 100.00 %
+   * - Partial load, residual prediction control off
+     - typ_1p20V_25C
+     - 2.129
+     - 4.140
+     - 1.223
+     - 0.009
+     - 0.018
+     - 7.519
+     - 53.0 %
+     - 100.00 %
+   * - Partial load, residual prediction control on
+     - typ_1p20V_25C
+     - 2.846
+     - 5.536
+     - 1.426
+     - 0.120
+     - 0.018
+     - 9.946
+     - 70.1 %
+     - 100.00 %
+   * - Full load
+     - slow_1p08V_125C
+     - 3.008
+     - 6.857
+     - 1.922
+     - 0.099
+     - 0.085
+     - 11.972
+     - 84.4 %
+     - 100.00 %
+
+The columns come from OpenSTA's report_power groups. Clock network is the Clock group (tree buffers and
+clock gates), Registers the Sequential group, Combinational logic the Combinational group and SRAMs the
+Macro group, each as internal plus switching power. Leakage is the leakage of every group, the SRAMs' included.
+The Pad group is empty, and the script stops if it is not. The SRAM figures are estimates, because they rest
+on the macro's own Liberty power tables and the macro has no parasitics of its own.
+The slow corner uses the same activity with every capacitance scaled by 1.12.
+
 Timing
 ~~~~~~
 

@@ -226,3 +226,33 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0 markers, main and extra rules (``make signoff`` of 8a08ab6)
      - 1,244,200 (sign-off)
      - ``021-touchup-patches.rst``, ``release-1.0.rst``
+   * - 022
+     - 7ea140b
+     - revision 3 ECO on run 021's final database, GDS; netlist unreadable (cells named as their nets)
+     - +0.350 (ECO extraction)
+     - 0
+     - +0.045 (ECO extraction, fast)
+     - 
+     - not judged
+     - 
+     - ``022-rev3-eco.rst``
+   * - 023
+     - 83432af
+     - revision 3 ECO, GDS; sign-off without DRC failed equiv and rtl (read data bit 9), clocks, routing and goals
+     - +0.350 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 0
+     - not judged
+     - 1,247,100 (sign-off)
+     - ``022-rev3-eco.rst``
+   * - 024
+     - 4ded127
+     - revision 3 ECO, GDS; the layout of release 1.1
+     - +0.350 (ECO extraction)
+     - 0
+     - +0.045 (ECO extraction, fast)
+     - 0
+     - 
+     - 
+     - ``022-rev3-eco.rst``
