@@ -252,7 +252,7 @@ The table gives the measured power of the run 021 layout (commit ff612be) at the
      - 100.00 %
 
 
-Revision 3 (release 1.1, run 024) adds 167 cells, 25 of them registers on ``axi_clk`` that the ECO leaves ungated, since a clock gate would be a second gated branch to balance by hand for a register that changes a few times a picture. ``make rev3-power`` generated the table below in a clean clone of commit a49fd08 (``runs/022-rev3-eco.rst``). Full load rises by 0.075 mW to 14.184 mW and idle by 0.083 mW to 1.976 mW, nearly all in the clock network and the registers. Partial load with the control off stays at 53.0 % of full load, and idle standard-cell power at 13.9 % (``scripts/own/power_ratio.sh`` on the revision 3 layout).
+Revision 3 (release 1.1, run 024) adds 167 cells, 25 of them registers on ``axi_clk`` that the ECO leaves ungated, since a clock gate would be a second gated branch to balance by hand for a register that changes a few times a picture. ``make rev3-power`` generated the table below in a clone of commit a49fd08 (``runs/022-rev3-eco.rst``). Full load rises by 0.075 mW to 14.184 mW and idle by 0.083 mW to 1.976 mW, nearly all in the clock network and the registers. Partial load with the control off comes to 53.01 % of full load and idle standard-cell power to 14.05 %, against the limits of 55 % and 15 % (``scripts/own/power_ratio.sh`` in ``make rev3-signoff``).
 
 .. list-table::
    :header-rows: 1
