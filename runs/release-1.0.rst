@@ -1,7 +1,7 @@
 Release 1.0: sign-off of run 021 at commit 8a08ab6
 ==================================================
 
-Commit 8a08ab6 took the drc row out of ``signoff/pending`` and named itself the candidate for release 1.0 in the README and the release notes; its flow inputs are those of commit ff612be, so its layout is run 021's (``runs/021-touchup-patches.rst``). Two clean clones of it were made, each with an empty ``build/`` link whose ``flow`` folder was linked to run 021's build cache. In both, every flow stage (synthesis to final) reported ``inputs unchanged, skipped`` on matching input hashes, so both judged run 021's layout without rebuilding it. The flow was not rebuilt from an empty cache for this sign-off: run 021's layout is built from run 015's database up to detailed routing, run 019's ECO and run 021's final stage, which together take about seven hours on this machine.
+Commit 8a08ab6 took the drc row out of ``signoff/pending`` and named itself the candidate for release 1.0 in the README and the release notes; its flow inputs are those of commit ff612be, so its layout is run 021's (``runs/021-touchup-patches.rst``). Two clean clones of it were made, each with an empty ``build/`` link whose ``flow`` folder was linked to run 021's build cache. In both, every flow stage (synthesis to final) reported ``inputs unchanged, skipped`` on matching input hashes, so both judged run 021's layout without rebuilding it. The flow was not rebuilt from an empty cache for this sign-off. It was rebuilt later from an empty cache in 4 hours 4 minutes on a shared machine, and came out byte for byte the same (section Rebuild from an empty cache).
 
 ``make signoff``
 ----------------
@@ -70,6 +70,47 @@ Beside it, the project's own checks passed: four-state simulation, scan shift th
    SIGNOFF PASS bestla_ilp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 A release run leaves out the kit's extra rules for a block of over 10,000 cells; ``make signoff`` above ran them. ``record`` compared the run's 19 figures with ``runs/signoff.csv`` and found each within its bound.
+
+Rebuild from an empty cache
+---------------------------
+
+``make final NUM_CORES=8`` ran in a clean clone of commit 30b00a5, which only takes the ``STUB`` stand-in out of the Makefile, with ``build/`` linked to an empty cache folder. ``STUB`` was part of every stage's input hash, so every stage ran. It took 4 hours 4 minutes with the revision 3 work and its sign-off sharing the 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis
+     - 83
+   * - floorplan
+     - 28
+   * - placement
+     - 1,042
+   * - clock tree
+     - 586
+   * - route
+     - 4,218
+   * - ECO
+     - 4,396
+   * - final stage with the touch-up, report and GDS
+     - 4,311
+
+The final database, DEF and netlist are byte for byte those of run 021, and the GDS differs only in its time stamps (the 1,664 differing bytes all lie in the BGNLIB record and the 207 BGNSTR records, at the same file size). The intermediate databases checked on the way (``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``) were equal too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256 of run 021 and of the rebuild
+   * - ``6_final.def``
+     - 79418d3d2aa797816f9163d246842546305b2f8b7d84e326d670ddda44173766
+   * - ``6_final.v``
+     - 622bd55ec858dfad936f892fe882b3f6734e0dfe005382d3e30d3cce0c7dd49a
+   * - ``6_final.odb``
+     - f446dfd67c955520406fa5bd65cd29930f3a8825f6d9b6db6cf30b93e6c502e6
+
+``signoff run signoff/bestla_ilp.toml --release`` then ran on the rebuilt cache (RELEASE10RESULT).
 
 Worst paths
 -----------
@@ -260,5 +301,5 @@ Other runs at the same commit
 Not done
 --------
 
-- The flow was not rebuilt from an empty cache at this commit (see above).
+- The flow was not rebuilt from an empty cache at this commit. It was rebuilt later, at commit 30b00a5, and came out the same (see above).
 - The cause of the two slow extra-rule decks (over three hours each here, against 108 minutes for all DRC on run 011's layout) was not looked for.

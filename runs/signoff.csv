@@ -16,3 +16,20 @@ bestla_ilp,setup_slack_ns,0.35006
 bestla_ilp,synth_cells,41828
 bestla_ilp,timed_endpoints,51298
 bestla_ilp,wire_length_um,5.06218e+06
+bestla_ilp_rev3,bench_cycles_per_mb,197
+bestla_ilp_rev3,bench_motion_latency,4
+bestla_ilp_rev3,bench_traffic_end_ns,105864
+bestla_ilp_rev3,bench_traffic_start_ns,355
+bestla_ilp_rev3,cell_area_um2,1.24727e+06
+bestla_ilp_rev3,core_area_um2,3.3684e+06
+bestla_ilp_rev3,die_area_um2,3.45077e+06
+bestla_ilp_rev3,excepted_endpoints,2300
+bestla_ilp_rev3,exceptions,6
+bestla_ilp_rev3,hold_slack_ns,0.044635
+bestla_ilp_rev3,max_delays_ns,8.333
+bestla_ilp_rev3,period_ns,8.333
+bestla_ilp_rev3,power_mw,13.844
+bestla_ilp_rev3,setup_slack_ns,0.35006
+bestla_ilp_rev3,synth_cells,41984
+bestla_ilp_rev3,timed_endpoints,51464
+bestla_ilp_rev3,wire_length_um,5.08392e+06
