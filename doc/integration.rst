@@ -3,6 +3,31 @@ Integration notes
 
 ``bestla_ilp`` is a flat hard block of 2,193.955 x 1,572.855 um on IHP SG13G2 with five RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs inside. It has signal pins on all four edges on Metal2, Metal3 and Metal5, routes its signals on Metal1 to Metal5, takes its supply on TopMetal1 straps and leaves TopMetal2 to the chip. The ports, registers and transfer rules are in ``doc/interface.rst``, and the function and structure in ``doc/spec.rst``. The figures below are those of the run 021 layout (``runs/021-touchup-patches.rst``), which is release 1.0 (commit 8a08ab6): ``make signoff`` and ``signoff run --release`` gave SIGNOFF PASS on it (``runs/release-1.0.rst``).
 
+Release 1.1
+-----------
+
+Release 1.1 is revision 3 of the block, made by ECO on the final database of release 1.0 (run 024, ``runs/022-rev3-eco.rst``). It adds RES_PRED_COUNT at 0x01C and reads 0x03 in ID[15:8] (``doc/interface.rst``). For you it changes the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or rule
+     - Release 1.1 against 1.0
+   * - LEF, pins, outline, supply straps
+     - unchanged, the LEF byte for byte
+   * - GDS, netlists, SPEF
+     - new: 167 cells added beside the register unit at the middle of the south edge, no cell moved
+   * - Liberty
+     - new: read data bits 7, 8 and 10 to 15 now come from registers, and bit 9 from a register of its own; every port budget is met with the same worst slacks or better (``runs/handoff-views-024.rst``)
+   * - Scan chain 7
+     - 119 registers instead of 94
+   * - Power at the typical corner
+     - 14.184 mW at full load and 1.976 mW at idle, 0.075 mW and 0.083 mW more
+   * - ``axi_clk`` insertion
+     - 2.145 to 2.434 ns with 0.289 ns of skew at the slow corner, against 2.087 to 2.337 ns and 0.250 ns (limits 2.7 ns and 0.6 ns); ``core_clk`` 2.137 to 2.645 ns, 3 ps later
+
+Build the views of release 1.1 with ``make rev3-views`` into ``build/rev3/views/``. The rest of this document gives the figures of release 1.0, and they hold for 1.1 unless the table above says otherwise.
+
 Hand-off views
 --------------
 
