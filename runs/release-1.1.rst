@@ -1,6 +1,69 @@
 Release 1.1: sign-off of run 024
 ================================
 
+Release 1.1 is commit 1848dfa, a candidate until its ``make rev3-signoff`` has ended. Its flow inputs for 1.0 are those of commit ff612be, and its revision 3 inputs (``eco/rev3/``, ``signoff/bestla_ilp_rev3.toml``, the own checks) are those of commit a49fd08, whose ``make rev3`` gives run 024's layout. Later commits change only documents and records.
+
+``make rev3-signoff``
+---------------------
+
+``make rev3-signoff NUM_CORES=8`` ran in a clean clone of commit a49fd08, whose build inputs are those of 1848dfa, with an empty ``build/`` link whose ``flow`` folder was linked to run 021's cache and ``rev3`` folder to run 024's, so every stage of both releases reported ``inputs unchanged, skipped``. It started at 08:27. Every sign-off check but ``drc`` passed in both modes, 31 of them (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions among them). DRC's main rules (front, back, wells) and the extra-rule decks extra0, extra1, extra2, extra3 and extra5 ended without a marker, extra0 after 3 hours 35 minutes. extra4 had run for more than 4 hours when the session had to end, which stops the run, so the run gave no verdict, ``goals`` and ``record`` were not reached, and its own clock tree check, which follows the sign-off run, did not run.
+
+The own checks that run beside sign-off passed on the revision 3 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state (Icarus, ID revision 3)
+     - no control output unknown after reset, 367 samples of 19 outputs
+   * - scan shift
+     - 8 chains, 1,655 to 1,656 registers and chain 7 of 119
+   * - utilization
+     - 52.63 % at the floorplan, 59.31 % of the final layout
+   * - TopMetal2 spacing
+     - pass
+   * - power ratios
+     - idle 14.05 % of full-load standard-cell power (limit 15 %), partial load 53.01 % (limit 55 %)
+   * - clock tree, run by hand with ``scripts/own/clock_tree.tcl`` on that run's slow-corner parasitics
+     - pass: ``core_clk`` 11,598 sinks, 2.137 to 2.645 ns, skew 0.508 ns; ``axi_clk`` 119 sinks, 2.145 to 2.434 ns, skew 0.289 ns
+
+``signoff run --release``
+-------------------------
+
+``signoff run signoff/bestla_ilp_rev3.toml --release -j 4`` ran from a clone of commit 1848dfa, which holds revision 3's rows in ``runs/signoff.csv``, with ``build/flow`` linked to run 021's cache and ``build/rev3/flow`` to run 024's, so every stage was skipped on matching input hashes. It took 48 minutes, other runs sharing the cores, and gave SIGNOFF PASS: 31 checks passed, frozen among them (N/A: rebuilt, none listed; levels, the block is flat; faults, none listed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen
+     - pins, pin order, outline and placement: 0 changes
+   * - goals
+     - ``cells_added`` 167 (at most 360), ``cells_moved`` 0, ``cells_removed`` 0; ``cells_resized`` 0 and ``nets_rerouted`` 289 recorded
+   * - equiv, rtl
+     - every output, register, clock, reset and macro input proved equal to the patched synthesis and to the patched RTL
+   * - slack
+     - setup +0.350 ns (slow), hold +0.045 ns (``func``) and +0.060 ns (``scan_shift``) at the fast corner
+   * - clocks
+     - clock pin slew 104.3 ps at the typical corner, the same as release 1.0
+   * - ir
+     - 1.55 mV (0.13 %), the same as release 1.0
+   * - drc
+     - main rules, no marker, 44 minutes; the extra rules are left out of a release above 10,000 cells
+   * - record
+     - 19 of 19 figures within 2 % of ``runs/signoff.csv``
+
+``nets_rerouted`` counts 289 nets against the 210 that the ECO freed, because the detailed router also moved wires of neighbouring nets.
+
+Other runs
+----------
+
+- ``make rev3-views rev3-power NUM_CORES=8`` in a clone of commit a49fd08 (``runs/handoff-views-024.rst``): the integrator check passed at both corners and rejected each of the three broken LEFs; the LEF is byte for byte release 1.0's; full load 14.184 mW and idle 1.976 mW at the typical corner.
+- ``.ci/run`` on a clean clone of commit aad68a5, empty HOME and empty ``build/`` link: passed in 29 minutes with both releases' function checks, other runs sharing the cores.
+- ``signoff run signoff/bestla_ilp.toml --release`` for release 1.0 on a cache rebuilt from empty: SIGNOFF PASS (``runs/release-1.0.rst``).
+
 Worst paths
 -----------
 

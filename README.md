@@ -6,32 +6,38 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 ## Status
 
-The design is **signed off**, and this is **release 1.0**: commit 8a08ab6, the release candidate, whose layout is run 021's (commit ff612be: run 015's database up to detailed routing, whose flow inputs are those of commit b18ddf1; the ECO of commit a20ba4e, which balances the clock tree again on the routed wires; the final stage with the touch-up of commit ff612be). `make signoff` from a clean clone of 8a08ab6 gave **SIGNOFF PASS** in both modes `func` and `scan_shift` (29 passed; N/A: frozen and rebuilt, none configured; levels, the block is flat; faults, none listed; record, a `--record` run writes its figures instead of comparing them), DRC with the kit's main rules and all six extra-rule decks included, with no marker, and every project check beside it passed, the clock tree check last on sign-off's parasitics. `signoff run signoff/bestla_ilp.toml --release` at the same commit gave **SIGNOFF PASS** (30 passed; a release run leaves the extra DRC rules out for a block of over 10,000 cells, and `record` compared its figures with `runs/signoff.csv`). Both clones had an empty `build/` link whose `flow` folder was linked to run 021's build cache, and every flow stage was skipped on matching input hashes; the flow was not rebuilt from an empty cache for this sign-off (about seven hours). The figures below come from that `make signoff` run unless a row names another (`runs/release-1.0.rst`, `runs/021-touchup-patches.rst`, `runs/019-routed-clock-balance.rst`). `signoff/pending` is empty. Figures in this README come from commit 8a08ab6 (run 021's layout); later commits change only documents and records.
+**Release 1.1** is revision 3 of the block (ID[15:8] = 0x03): RES_PRED_COUNT at 0x01C counts the macroblocks that have raised RES_PRED_ERROR (`doc/interface.rst`, Residual prediction control). It was made by ECO on the final database of release 1.0, so its pins, outline and placement are those of 1.0 and its LEF is byte for byte the same (`eco/rev3/README.rst`, `runs/022-rev3-eco.rst`). Its layout is run 024 (`make rev3` at commit 4ded127: 167 cells added beside the register unit, none of 1.0 moved, removed or resized). `make rev3-signoff` from a clean clone of commit a49fd08 passed every sign-off check but `drc` in both modes, and every own check on the revision 3 layout (the clock tree check by hand on that run's parasitics, since it runs after sign-off). DRC's main rules and five of the six extra-rule decks ended without a marker, but the deck extra4 had run for over four hours when the session ended, so that run gave no verdict. `signoff run signoff/bestla_ilp_rev3.toml --release` at commit 1848dfa gave **SIGNOFF PASS** (31 passed, `frozen`, `drc` of the main rules and `record` among them). Release 1.1 is therefore commit 1848dfa as a **candidate**, not yet signed off by `make rev3-signoff` (`runs/release-1.1.rst`).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput (`bench_cycles_per_mb`) | at most 245 cycles | 197 | sign-off bench, run 021 |
-| Motion answer time (`bench_motion_latency`) | at most 10 cycles | 4 | sign-off bench, run 021 |
-| Coverage | 90 % of lines and branches | pass | sign-off coverage, run 021 |
-| Outline | fixed at RTL freeze | die 2,193.96 x 1,572.86 um, core 2,173.44 x 1,549.80 um | `die_area_um2` goal, run 012 |
-| Utilization of that outline | about 52 % | 52.63 % at floorplan, 54.78 % placed | `scripts/own/utilization.tcl`, run 021 (placement of run 015) |
-| Setup, slow corner | no miss | +0.350 ns | sign-off slack, run 021 |
-| Hold, every corner and mode | no miss | +0.045 ns (`func`), +0.060 ns (`scan_shift`), fast corner | sign-off slack, run 021 |
-| Slew, capacitance, fan-out, port buffers | no miss | pass | sign-off electrical, run 021 |
-| Clock pin slew | 150 ps at the typical corner | 104.3 ps, worst of 11,682 pins | sign-off clocks, run 021 |
-| Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.134 to 2.642 ns, skew 0.508 ns; `axi_clk` 2.087 to 2.337 ns, skew 0.250 ns | `scripts/own/clock_tree.tcl` on sign-off's parasitics, run 021 |
-| Static IR drop | 3 % per rail | 1.55 mV (0.13 %) on VDD, 1.35 mV (0.11 %) on VSS | sign-off ir, run 021 |
-| DRC | no marker | no marker: main rules and all six extra-rule decks (3 hours 53 minutes) | `make signoff` of commit 8a08ab6, run 021 |
-| Full-load power, typical corner | (reported) | 14.109 mW (clock network 3.638 mW) | `make power`, run 021 |
-| Partial / full-load power | at most 55 % | 52.73 % | `scripts/own/power_ratio.sh`, run 021 |
-| Idle / full-load standard-cell power | at most 15 % | 13.53 % | `scripts/own/power_ratio.sh`, run 021 |
-| Sign-off (`signoff run signoff/bestla_ilp.toml`) | SIGNOFF PASS | SIGNOFF PASS in both modes (`make signoff`); SIGNOFF PASS with `--release` | commit 8a08ab6, run 021 |
+| Target | Limit | Release 1.1 (run 024) | Release 1.0 (run 021) | Source |
+|---|---|---|---|---|
+| Throughput (`bench_cycles_per_mb`) | at most 245 cycles | 197 | 197 | sign-off bench |
+| Motion answer time (`bench_motion_latency`) | at most 10 cycles | 4 | 4 | sign-off bench |
+| Coverage and mutants | 90 % of lines and branches; 26 of 30 and 14 of 20 mutants | pass; 28 of 30 and 18 of 20 | pass | sign-off coverage and mutants |
+| Outline and pins | fixed at RTL freeze; kept by the ECO | die 2,193.96 x 1,572.86 um; pins, pin order, outline and placement unchanged | die 2,193.96 x 1,572.86 um | `die_area_um2` goal; sign-off frozen |
+| ECO cells (`[frozen]` goals) | none moved or removed; at most 360 added (twice the estimate) | 0 moved, 0 removed, 167 added, 0 resized | | sign-off frozen and goals |
+| Utilization | about 52 % at the floorplan | 52.63 % at floorplan, 59.31 % of the final layout | 52.63 % at floorplan, 54.78 % placed | `scripts/own/utilization.tcl` |
+| Setup, slow corner | no miss | +0.350 ns | +0.350 ns | sign-off slack |
+| Hold, every corner and mode | no miss | +0.045 ns (`func`), +0.060 ns (`scan_shift`), fast corner | the same | sign-off slack |
+| Slew, capacitance, fan-out | no miss | pass | pass | sign-off electrical |
+| Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.137 to 2.645 ns, skew 0.508 ns; `axi_clk` 2.145 to 2.434 ns, skew 0.289 ns | `core_clk` 2.134 to 2.642 ns, skew 0.508 ns; `axi_clk` 2.087 to 2.337 ns, skew 0.250 ns | `scripts/own/clock_tree.tcl` on sign-off's parasitics |
+| Clock pin slew | 150 ps at the typical corner | pass | 104.3 ps | sign-off clocks |
+| Static IR drop | 3 % per rail (0.5 % the block's share) | 0.13 % | 0.13 % on VDD, 0.11 % on VSS | sign-off ir |
+| DRC | no marker | main rules: no marker (`--release`); extra rules: not finished | no marker, main rules and all six extra-rule decks | sign-off drc |
+| Full-load power, typical corner | reported | 14.184 mW | 14.109 mW | `make rev3-power`, `make power` |
+| Partial / full-load power | at most 55 % | 53.01 % | 52.73 % | `scripts/own/power_ratio.sh` |
+| Idle / full-load standard-cell power | at most 15 % | 14.05 % | 13.53 % | `scripts/own/power_ratio.sh` |
+| Scan | every chain shifts | 8 chains, chain 7 of 119 registers | 8 chains, chain 7 of 94 | `scripts/own/scan_shift.sh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`; `make rev3-signoff` not finished (DRC extra rules) | SIGNOFF PASS (`make signoff`, commit 8a08ab6); SIGNOFF PASS with `--release` on the cache rebuilt from empty, at commit 80df2ab | `signoff run` |
 
-Closed: setup, hold in both modes at every corner, slew, capacitance and fan-out, the clock pin slew, the clock insertion delay and skew, partial-load and idle power, the select path, the specification, interface and reference model, the 12-run testbench, coverage, mutants (four survivors, none of which can change a port, `tests/mutant_survivors.rst`), the FIFO proofs, equivalence, crossings, gate-level simulation, the power grid and its static drop, antennas, LVS, routing rules, scan, the four-state simulation and the hand-off views (`make views`, `make views-check`, `runs/handoff-views-021.rst`). DRC (main and extra rules) and release 1.0 are closed too (`runs/release-1.0.rst`). Open: nothing in `signoff/pending`. Not done: a rebuild of the flow from an empty cache at the release commit, and a search for the cause of the two slow extra-rule DRC decks (over three hours each on this layout).
+Closed in release 1.1: the change of function with its interface, reference model, testbench patch and unit testbench, a review of the change by an engineer who had no part in it (`doc/design_review.rst`, C1 to C9), the ECO within the frozen pins, outline and placement, equivalence of the ECO layout with the patched synthesis and with the patched RTL, and the hand-off views, whose integrator check passes (`runs/handoff-views-024.rst`). Open: the extra-rule DRC decks extra0 and extra4 of `make rev3-signoff`, which had not ended. Not done: clock gating of the count's 25 registers (0.083 mW at idle), a top-level test of saturation, and a test of the reset hold after scan (review finding C6).
+
+**Release 1.0** stays as it was: commit 8a08ab6, the layout of run 021, signed off by `make signoff` (SIGNOFF PASS in both modes, DRC with all extra rules, every own check) and by `signoff run --release` (`runs/release-1.0.rst`). `make final` and `make signoff` still build and judge it. A rebuild from an empty cache (`make final NUM_CORES=8` at commit 30b00a5, 4 hours 4 minutes on a shared machine) gave a final database, DEF and netlist byte for byte those of run 021, and `signoff run signoff/bestla_ilp.toml --release` on that rebuild gave SIGNOFF PASS at commit 80df2ab (30 passed, `record` 19 of 19). `signoff/pending` is empty.
+
+Figures of release 1.1 come from commit a49fd08 (`make rev3-signoff` from a clean clone, run 024's layout) and of release 1.0 from commit 8a08ab6, unless the row names another run; later commits change only documents and records.
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 8a08ab6 in 32 minutes, with a fresh HOME and an empty `build/` link, other runs sharing the cores (15 minutes alone at commit e79fbdd); the later commits change only documents and records.
+CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow through global placement. It passed on a clean clone of commit aad68a5 in 29 minutes, with a fresh HOME and an empty `build/` link, other runs sharing the cores; the later commits change only documents and records.
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
@@ -41,12 +47,15 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the FIFO proof, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks of release 1.0 and of revision 3, the FIFO proofs, the unit testbenches, the flow through global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and global placement into `build/flow` |
 | `make final` | every stage to GDS, including the timing ECO and clock balance on the routed layout (`make eco`) and the touch-up of the final wires |
 | `make signoff` | the full sign-off in both modes beside the project's own checks on the final layout, then the clock tree check on sign-off's parasitics; about four hours, most of it in two decks of the kit's extra DRC rules |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF a corner, netlists with and without supplies, SDC a mode) in `build/views`, then `make views-check`, which uses them as an integrator would |
 | `make power` | the power table of `doc/spec.rst` (Power): full, idle and both partial loads at the typical corner, and full load at the slow corner |
+| `make rev3` | release 1.1: applies `eco/rev3/*.patch` to a copy under `build/rev3/`, synthesizes it, and runs the ECO on a copy of release 1.0's final database (built by `make final` if need be) to GDS |
+| `make rev3-signoff` | the sign-off of revision 3 (`signoff/bestla_ilp_rev3.toml`) in both modes beside the own checks on its layout; about four hours, as for 1.0 |
+| `make rev3-views`, `make rev3-power` | the hand-off views of revision 3 with their integrator check, and its power table |
 
 `build/` may be a link to a cache folder. A stage reruns only when the content of its inputs changes.
 
@@ -57,9 +66,11 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the reference model and the self-checking testbench |
 | `formal/` | the FIFO proof |
+| `tests/` | the unit testbenches, the own checks' testbenches, the mutant survivors and the project's test inputs |
 | `constraints/` | the SDC for the `func` and `scan_shift` modes |
 | `flow/` | the flow settings and Tcl hooks by stage |
 | `scripts/` | the placement check, the view and layout-picture generators, and the project's own sign-off scripts |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.0 and revision 3, the specification's limits and the open items |
+| `eco/rev3/` | revision 3: the RTL and testbench patches, their design description and the ECO script |
 | `doc/` | the specification, the interface, the review table and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
