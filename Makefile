@@ -91,6 +91,7 @@ own-checks:
 	@status=0; \
 	echo "own: fourstate"; scripts/own/fourstate.sh $(FINAL_RESULTS)/6_final.v || status=1; \
 	echo "own: scan_shift"; scripts/own/scan_shift.sh $(FINAL_RESULTS)/6_final.v || status=1; \
+	echo "own: scan_exit"; scripts/own/scan_exit.sh $(FINAL_RESULTS)/6_final.v || status=1; \
 	echo "own: utilization"; PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
 		openroad -exit -no_init -threads 4 scripts/own/utilization.tcl || status=1; \
 	echo "own: tm2_spacing"; python3 scripts/own/tm2_spacing.py $(FINAL_RESULTS)/6_final.gds bestla_ilp || status=1; \
@@ -100,6 +101,11 @@ own-checks:
 own-clock-tree:
 	@echo "own: clock_tree"; FLOW_HOME=$(FLOW_HOME) CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(SIGNOFF_SPEF) \
 		openroad -exit -no_init -threads 4 scripts/own/clock_tree.tcl
+
+# Leave scan test with the final netlist, as own-checks does
+.PHONY: scan-exit rev3-scan-exit
+scan-exit: final
+	scripts/own/scan_exit.sh $(FINAL_RESULTS)/6_final.v
 
 check-floorplan: place
 	FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
@@ -201,6 +207,7 @@ rev3-own-checks:
 	@status=0; \
 	echo "own: fourstate"; $(REV3_OWN) scripts/own/fourstate.sh $(REV3_RESULTS)/6_final.v || status=1; \
 	echo "own: scan_shift"; $(REV3_OWN) scripts/own/scan_shift.sh $(REV3_RESULTS)/6_final.v || status=1; \
+	echo "own: scan_exit"; $(REV3_OWN) scripts/own/scan_exit.sh $(REV3_RESULTS)/6_final.v || status=1; \
 	echo "own: utilization"; PLACED_ODB=$(REV3_RESULTS)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
 		openroad -exit -no_init -threads 4 scripts/own/utilization.tcl || status=1; \
 	echo "own: tm2_spacing"; python3 scripts/own/tm2_spacing.py $(REV3_RESULTS)/6_final.gds bestla_ilp || status=1; \
@@ -210,6 +217,9 @@ rev3-own-checks:
 rev3-own-clock-tree:
 	@echo "own: clock_tree"; FLOW_HOME=$(FLOW_HOME) CTS_ODB=$(REV3_RESULTS)/6_final.odb SPEF=$(REV3_SIGNOFF_SPEF) \
 		openroad -exit -no_init -threads 4 scripts/own/clock_tree.tcl
+
+rev3-scan-exit: rev3
+	$(REV3_OWN) scripts/own/scan_exit.sh $(REV3_RESULTS)/6_final.v
 
 # Function checks of revision 3 and the register unit's own testbench on its RTL
 rev3-function: rev3-sources

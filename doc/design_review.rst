@@ -181,7 +181,7 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - At the end of a scan test the reset synchronizers hold scan values, so a domain can leave reset for a cycle as ``test_mode`` falls if the resets are released with it.
      - medium
      - The interface and the integration notes ask for both resets to be held low for at least four cycles of each clock after ``test_mode`` falls. This applies to release 1.0 as well, whose RTL is unchanged.
-     - not covered: ``scripts/own/scan_shift.sh`` shifts the chains but does not leave scan test
+     - ``scripts/own/scan_exit.sh`` on the final netlists of release 1.0 (run 021) and revision 3 (run 024): with every register loaded with ones and then zeros through the chains, and both resets held low as ``test_mode`` falls and for four ``axi_clk`` cycles after it, the outputs and every register read their reset values and a register write works; with the resets high as ``test_mode`` falls, the check fails on the scan values left in IRQ_STATUS, SIZE and the AXI handshakes (10 problems in 1.0, 11 in revision 3, whose count reads 0xFFFF). A release shorter than four cycles was not simulated.
    * - C7
      - Saturation at 0xFFFF needs 65,535 events, about 480 s of simulation, so the top-level testbench cannot reach it.
      - minor

@@ -10,14 +10,7 @@ mkdir -p "$out"
 for tool in iverilog vvp python3; do
   command -v "$tool" >/dev/null 2>&1 || fail "$tool is not installed"
 done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
-        "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for model in "${models[@]}"; do
-  [ -f "$model" ] || fail "missing kit model $model"
-done
+kit_models "$out"
 
 # Pick the design: RTL from design.json, or the given netlist
 if [ -z "$netlist" ]; then
@@ -25,16 +18,11 @@ if [ -z "$netlist" ]; then
   mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design_json"'"))["files"]))') \
     || fail "cannot read $design_json"
   [ "${#design[@]}" -gt 0 ] || fail "$design_json lists no RTL"
+  models[0]=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 else
   [ -f "$netlist" ] || fail "missing netlist $netlist"
   name=netlist
   design=("$netlist")
-
-  # Give flop outputs 100 ps, so that a flop behind a clock gate or a clock buffer samples its data before the
-  # data change. The kit's models have zero delay, and without it such flops take the new value in the same step.
-  sed -E 's/^([[:space:]]*)(ihp_dff[a-z0-9_]*)[[:space:]]*\(/\1\2 #0.1 (/' "$cells/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_qdelay.v"
-  grep -q 'ihp_dff_r #0.1' "$out/sg13g2_stdcell_qdelay.v" || fail "could not add the flop output delay to the cell models"
-  models[0]=$out/sg13g2_stdcell_qdelay.v
 fi
 for file in "${design[@]}"; do
   [ -f "$file" ] || fail "missing design file $file"

@@ -13,14 +13,7 @@ mkdir -p "$out"
 for tool in iverilog vvp python3; do
   command -v "$tool" >/dev/null 2>&1 || fail "$tool is not installed"
 done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
-        "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for model in "${models[@]}"; do
-  [ -f "$model" ] || fail "missing kit model $model"
-done
+kit_models "$out"
 echo "scan_shift: netlist $netlist"
 
 # Trace each chain from scan_out back to scan_in through buffers and scan data pins
@@ -109,12 +102,6 @@ for chain in $(seq 0 $((chains - 1))); do
 done
 problems=$(sed -n 's/^problem //p' "$out/chains.txt")
 [ -z "$problems" ] || echo "$problems" | sed 's/^/scan_shift: netlist: /'
-
-# Give flop outputs 100 ps, so that a flop behind a clock gate or a clock buffer samples its data before the
-# data change. The kit's models have zero delay, and without it such flops take the new value in the same step.
-sed -E 's/^([[:space:]]*)(ihp_dff[a-z0-9_]*)[[:space:]]*\(/\1\2 #0.1 (/' "$cells/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_qdelay.v"
-grep -q 'ihp_dff_r #0.1' "$out/sg13g2_stdcell_qdelay.v" || fail "could not add the flop output delay to the cell models"
-models[0]=$out/sg13g2_stdcell_qdelay.v
 
 # Compile; the kit models give 'sorry' notes about their specify blocks
 echo "scan_shift: compiling"
