@@ -243,7 +243,7 @@ With ``test_mode`` high the SRAMs are deselected, and the hold report holds no S
 Against release 1.0
 ~~~~~~~~~~~~~~~~~~~
 
-Fifteen of the twenty rows are release 1.0's paths with the same slack to 0.1 ps. They are every row of both ``func`` tables and of the ``scan_shift`` hold table. The five ``scan_shift`` setup rows are the same paths in the same order, each with 0.0028 ns less slack (+1.3632 ns against +1.3660 ns for the worst). The whole difference is in the clock arrival at the reference pin of ``rst_n``, 2.380 ns here against 2.377 ns in release 1.0, while the 4.33 ns from there to ``RESET_B`` runs through the same cells. That clock path, from ``clk`` through ``u_write.u_gate`` to ``clk_branch48544``, holds no cell of the ECO. The reports do not show why it arrives later, and the cause was not looked for.
+Fifteen of the twenty rows are release 1.0's paths with the same slack to 0.1 ps. They are every row of both ``func`` tables and of the ``scan_shift`` hold table. The five ``scan_shift`` setup rows are the same paths in the same order, each with 0.0028 ns less slack (+1.3632 ns against +1.3660 ns for the worst). The whole difference is in the clock arrival at the reference pin of ``rst_n``, 2.380 ns here against 2.377 ns in release 1.0, while the 4.33 ns from there to ``RESET_B`` runs through the same cells. That clock path, from ``clk`` through ``u_write.u_gate`` to ``clk_branch48544``, holds no cell of the ECO. The difference starts at its first net, ``clknet_trunk46094`` from ``clk_port_buffer46096`` to ``clk_trunk46097``, whose load grew from 73.98 fF to 77.77 fF. That buffer's delay rose by 0.7 ps and the slew at the next buffer by 1.2 ps, which cost it 2.0 ps more, and every later stage is unchanged. The net's own wiring is the same in both DEFs: a Metal4 run of 385 um at x = 1,099.68 um, from the clock pin at the south edge up through the register unit's area. In the revision 3 DEF, 35 nets that the ECO added or rerouted cross it or run beside it within 1.5 um, against the release 1.0 DEF (among them ``rev3_count_next_6`` and ``rev3_step_2`` on the neighbouring Metal4 tracks, and ``rev3_count_13``, ``res_pred_error_event`` and the read address bits ``u_regs.ar_word`` on Metal3 and Metal5), and sign-off's extraction counts their coupling as load. Because the net is the root of ``core_clk``, every ``core_clk`` register arrives 2.7 to 3 ps later (the own clock tree check gives 2.137 to 2.645 ns against 2.134 to 2.642 ns), which leaves register-to-register paths as they were and moves only paths timed from a port against a ``core_clk`` register, such as these recovery paths. The two DEFs were compared for this with a one-off script, which is not kept.
 
 Two group figures quoted beside the tables differ from release 1.0's record. The recovery group of ``func`` starts at +2.8706 ns (``u_write.block_column[3]``), where release 1.0's record gives +2.8708 ns. Here +2.8708 ns is the group's second path (``u_write.lb_set``). The ``axi_clk`` setup group of ``scan_shift`` starts at +28.1749 ns (``s_axi_rready`` to ``u_regs.s_axi_rvalid``) against +28.191 ns, and release 1.0's record does not name its path.
 
