@@ -4,7 +4,7 @@ Release notes, Bestla-ILP
 Release 1.1
 -----------
 
-Release 1.1 is revision 3 of ``bestla_ilp`` (ID[15:8] = 0x03), commit 1848dfa, a candidate until the extra-rule DRC of ``make rev3-signoff`` has ended. It adds RES_PRED_COUNT at 0x01C, a read-only count of the macroblocks that have raised RES_PRED_ERROR since the driver last cleared the bit, saturating at 0xFFFF (``doc/interface.rst``, Residual prediction control). Nothing else changes at the ports or in the registers. The change was made by ECO on release 1.0's final database (``eco/rev3/``, ``runs/022-rev3-eco.rst``): 167 cells were added in free sites beside the register unit, and no cell of 1.0 moved or went.
+Release 1.1 is revision 3 of ``bestla_ilp`` (ID[15:8] = 0x03), commit a33c7bf. It adds RES_PRED_COUNT at 0x01C, a read-only count of the macroblocks that have raised RES_PRED_ERROR since the driver last cleared the bit, saturating at 0xFFFF (``doc/interface.rst``, Residual prediction control). Nothing else changes at the ports or in the registers. The change was made by ECO on release 1.0's final database (``eco/rev3/``, ``runs/022-rev3-eco.rst``): 167 cells were added in free sites beside the register unit, and no cell of 1.0 moved or went.
 
 What you must do
 ~~~~~~~~~~~~~~~~
@@ -18,7 +18,7 @@ What you must do
 Figures
 ~~~~~~~
 
-Every figure comes from run 024 (``make rev3-signoff`` from a clean clone of commit a49fd08, ``signoff run --release`` at commit 1848dfa, or the tool the table names).
+Every figure comes from run 024 (``make rev3-signoff`` and ``signoff run --release`` from clean clones of commit a33c7bf, or the tool the table names).
 
 .. list-table::
    :header-rows: 1
@@ -77,23 +77,23 @@ Every figure comes from run 024 (``make rev3-signoff`` from a clean clone of com
      - ``scripts/own/power_ratio.sh``
    * - DRC
      - no marker
-     - main rules: no marker; extra rules: four of six decks without a marker, extra0 without a marker, extra4 not finished
+     - no marker, main rules and all six extra-rule decks
      - sign-off drc
 
 Sign-off
 ~~~~~~~~
 
-- ``make rev3-signoff NUM_CORES=8`` from a clean clone of commit a49fd08, with ``build/flow`` linked to run 021's cache and ``build/rev3`` to run 024's, so that every stage was skipped: every sign-off check but ``drc`` passed in both modes, and every own check passed (four-state, scan shift through the eight chains with chain 7 of 119, utilization, TopMetal2 spacing and power ratios; the clock tree check on sign-off's parasitics was run by hand on the same parasitics and passed). DRC's main rules and five of the six extra-rule decks ended without a marker; extra4 was still running after 4 hours when the session had to end, so that run gave no verdict and release 1.1 is not yet signed off by it.
-- ``signoff run signoff/bestla_ilp_rev3.toml --release`` at commit 1848dfa: SIGNOFF PASS, 31 checks passed, ``frozen``, ``drc`` of the main rules and ``record`` among them.
-- Release 1.0 still gives SIGNOFF PASS with ``signoff run signoff/bestla_ilp.toml --release``, on a cache rebuilt from empty (``runs/release-1.0.rst``).
-- ``signoff/pending`` is empty; the open DRC decks are listed here and in the README.
+- ``make rev3-signoff NUM_CORES=8`` from a clean clone of commit a33c7bf, with ``build/flow`` linked to run 021's cache and ``build/rev3`` to run 024's, so that every stage was skipped: SIGNOFF PASS in both modes, 30 checks passed, DRC's main rules and all six extra-rule decks without a marker, in 3 hours 59 minutes. Every own check passed beside it (four-state, scan shift through the eight chains with chain 7 of 119, utilization, TopMetal2 spacing and power ratios), and the clock tree check on sign-off's parasitics after it.
+- ``signoff run signoff/bestla_ilp_rev3.toml --release`` from a second clean clone of commit a33c7bf: SIGNOFF PASS, 31 checks passed, ``frozen``, ``goals``, ``drc`` of the main rules and ``record`` among them.
+- Release 1.0 still gives SIGNOFF PASS with ``signoff run signoff/bestla_ilp.toml --release`` at commit a33c7bf (30 passed), and on a cache rebuilt from empty (``runs/release-1.0.rst``).
+- ``signoff/pending`` is empty.
 
 Not done
 ~~~~~~~~
 
 - The count's 25 registers are not clock-gated. They add 0.083 mW at idle (``doc/spec.rst``, Power).
 - The top-level testbench cannot reach saturation (65,535 events) or any count above 15, so the count's upper bits are shown at gate level by equivalence alone, and saturation by the unit testbench on the RTL (``doc/design_review.rst``, C7 and C9).
-- The reset hold after scan (C6) is a rule of the documents, not a tested one.
+- The reset hold after scan (C6) was not tested by the release's sign-off. The own check ``scripts/own/scan_exit.sh``, added after the release, passes on its final netlist.
 
 Release 1.0
 -----------

@@ -248,11 +248,11 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - ``022-rev3-eco.rst``
    * - 024
      - 4ded127
-     - revision 3 ECO, GDS; the layout of release 1.1; ``signoff run --release`` SIGNOFF PASS, ``make rev3-signoff`` without a verdict (extra4 unfinished)
+     - revision 3 ECO, GDS; the layout of release 1.1; ``make rev3-signoff`` and ``signoff run --release`` of commit a33c7bf, both SIGNOFF PASS
      - +0.350 (sign-off)
      - 0
      - +0.045 (sign-off, fast)
      - 0
-     - 0 markers, main rules and five of six extra-rule decks; extra4 not finished
+     - 0 markers, main rules and all six extra-rule decks
      - 1,247,300 (sign-off)
      - ``022-rev3-eco.rst``, ``release-1.1.rst``

@@ -110,7 +110,7 @@ The final database, DEF and netlist are byte for byte those of run 021, and the 
    * - ``6_final.odb``
      - f446dfd67c955520406fa5bd65cd29930f3a8825f6d9b6db6cf30b93e6c502e6
 
-``signoff run signoff/bestla_ilp.toml --release`` then ran on the rebuilt cache at commit 80df2ab, whose 1.0 flow inputs are those of 30b00a5, in 51 minutes with ``-j 4``: SIGNOFF PASS, 30 checks passed, ``record`` 19 of 19 against ``runs/signoff.csv``, DRC of the main rules in 51 minutes with no marker (a release leaves the extra rules out above 10,000 cells).
+``signoff run signoff/bestla_ilp.toml --release`` then ran on the rebuilt cache at commit 80df2ab, whose 1.0 flow inputs are those of 30b00a5, in 51 minutes with ``-j 4``: SIGNOFF PASS, 30 checks passed, ``record`` 19 of 19 against ``runs/signoff.csv``, DRC of the main rules in 51 minutes with no marker (a release leaves the extra rules out above 10,000 cells). At commit a33c7bf, the release commit of 1.1, the same command in a clean clone on run 021's cache gave SIGNOFF PASS again (30 passed, ``record`` 19 of 19, 51 minutes; ``runs/release-1.1.rst``).
 
 Worst paths
 -----------

@@ -1,14 +1,14 @@
 Release 1.1: sign-off of run 024
 ================================
 
-Release 1.1 is commit 1848dfa, a candidate until its ``make rev3-signoff`` has ended. Its flow inputs for 1.0 are those of commit ff612be, and its revision 3 inputs (``eco/rev3/``, ``signoff/bestla_ilp_rev3.toml``, the own checks) are those of commit a49fd08, whose ``make rev3`` gives run 024's layout. Later commits change only documents and records.
+Release 1.1 is commit a33c7bf. Its flow inputs for 1.0 are those of commit ff612be, and its revision 3 inputs (``eco/rev3/``, ``signoff/bestla_ilp_rev3.toml``, the own checks) are those of commit a49fd08, whose ``make rev3`` gives run 024's layout. Two clean clones of commit a33c7bf were made, each with an empty ``build/`` link whose ``flow`` folder was linked to run 021's cache and ``rev3`` folder to run 024's. In both, every stage of both releases reported ``inputs unchanged, skipped`` on matching input hashes, so both judged run 024's layout without rebuilding it. The commits after a33c7bf change documents, records and own checks only (section Later commits).
 
 ``make rev3-signoff``
 ---------------------
 
-``make rev3-signoff NUM_CORES=8`` ran in a clean clone of commit a49fd08, whose build inputs are those of 1848dfa, with an empty ``build/`` link whose ``flow`` folder was linked to run 021's cache and ``rev3`` folder to run 024's, so every stage of both releases reported ``inputs unchanged, skipped``. It started at 08:27. Every sign-off check but ``drc`` passed in both modes, 31 of them (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and exceptions among them). DRC's main rules (front, back, wells) and the extra-rule decks extra0, extra1, extra2, extra3 and extra5 ended without a marker, extra0 after 3 hours 35 minutes. extra4 had run for more than 4 hours when the session had to end, which stops the run, so the run gave no verdict, ``goals`` and ``record`` were not reached, and its own clock tree check, which follows the sign-off run, did not run.
+In the first clone, ``make rev3-signoff NUM_CORES=8`` ran from 13:13 to 17:12 (3 hours 59 minutes), and no check failed. ``signoff run signoff/bestla_ilp_rev3.toml -j 8 --record`` gave SIGNOFF PASS in both modes ``func`` and ``scan_shift``, with 30 checks passed (N/A: rebuilt, none listed; levels, the block is flat; faults, none listed; record, which this run writes). DRC of the main rules (front, back and wells) and of all six extra-rule decks ended without a marker. The deck extra4 took 3 hours 41 minutes (13:28 to 17:09) and extra0 3 hours 5 minutes, and the others under 1 hour 25 minutes each. ``frozen`` and ``goals`` gave the figures of the release run below, and the run's ``--record`` left ``runs/signoff.csv`` byte for byte as committed.
 
-The own checks that run beside sign-off passed on the revision 3 layout:
+The own checks beside it and the clock tree check after it passed on the revision 3 layout:
 
 .. list-table::
    :header-rows: 1
@@ -22,16 +22,20 @@ The own checks that run beside sign-off passed on the revision 3 layout:
    * - utilization
      - 52.63 % at the floorplan, 59.31 % of the final layout
    * - TopMetal2 spacing
-     - pass
+     - no space under 5 um with a parallel run over 50 um
    * - power ratios
      - idle 14.05 % of full-load standard-cell power (limit 15 %), partial load 53.01 % (limit 55 %)
-   * - clock tree, run by hand with ``scripts/own/clock_tree.tcl`` on that run's slow-corner parasitics
-     - pass: ``core_clk`` 11,598 sinks, 2.137 to 2.645 ns, skew 0.508 ns; ``axi_clk`` 119 sinks, 2.145 to 2.434 ns, skew 0.289 ns
+   * - clock tree on sign-off's slow-corner parasitics
+     - ``core_clk`` 11,598 sinks, 2.137 to 2.645 ns, skew 0.508 ns; ``axi_clk`` 119 sinks, 2.145 to 2.434 ns, skew 0.289 ns (limits 2.7 and 0.6 ns)
 
 ``signoff run --release``
 -------------------------
 
-``signoff run signoff/bestla_ilp_rev3.toml --release -j 4`` ran from a clone of commit 1848dfa, which holds revision 3's rows in ``runs/signoff.csv``, with ``build/flow`` linked to run 021's cache and ``build/rev3/flow`` to run 024's, so every stage was skipped on matching input hashes. It took 48 minutes, other runs sharing the cores, and gave SIGNOFF PASS: 31 checks passed, frozen among them (N/A: rebuilt, none listed; levels, the block is flat; faults, none listed).
+In the second clone, ``signoff run signoff/bestla_ilp.toml --release -j 4`` and then ``signoff run signoff/bestla_ilp_rev3.toml --release -j 4`` ran one after the other beside ``make rev3-signoff``.
+
+For release 1.0 it took 51 minutes and gave SIGNOFF PASS: 30 checks passed, ``record`` 19 of 19 against ``runs/signoff.csv``, DRC of the main rules with no marker in 33 minutes (N/A: frozen, rebuilt, levels and faults, none listed).
+
+For revision 3 it took 45 minutes and gave SIGNOFF PASS: 31 checks passed (N/A: rebuilt, none listed; levels, the block is flat; faults, none listed).
 
 .. list-table::
    :header-rows: 1
@@ -51,17 +55,27 @@ The own checks that run beside sign-off passed on the revision 3 layout:
    * - ir
      - 1.55 mV (0.13 %), the same as release 1.0
    * - drc
-     - main rules, no marker, 44 minutes; the extra rules are left out of a release above 10,000 cells
+     - main rules, no marker, 21 minutes; the extra rules are left out of a release above 10,000 cells
    * - record
      - 19 of 19 figures within 2 % of ``runs/signoff.csv``
 
 ``nets_rerouted`` counts 289 nets against the 210 that the ECO freed, because the detailed router also moved wires of neighbouring nets.
 
+Earlier runs
+------------
+
+Before commit a33c7bf, ``make rev3-signoff NUM_CORES=8`` ran in a clean clone of commit a49fd08, whose build inputs are a33c7bf's, from 08:27 on the day before. Every sign-off check but ``drc`` passed in both modes, and DRC's main rules and the decks extra0 (after 3 hours 35 minutes), extra1, extra2, extra3 and extra5 ended without a marker. extra4 had run for more than 4 hours when the session had to end, which stops the run, so that run gave no verdict. Its own checks passed with the figures of the table above, and its clock tree check was run by hand on its parasitics with the same figures. ``signoff run signoff/bestla_ilp_rev3.toml --release`` at commit 1848dfa gave SIGNOFF PASS (31 passed, 48 minutes), with the figures of the table above and DRC's main rules in 44 minutes.
+
+Later commits
+-------------
+
+- Commit afb77fe added the own check ``scripts/own/scan_exit.sh`` (review finding C6) to ``make signoff`` and ``make rev3-signoff``, so the release runs above did not run it. Run alone (``make scan-exit``, ``make rev3-scan-exit``) on the final netlists of run 021 and run 024, it passed: with every register loaded with ones and then zeros through the chains, and both resets held low as ``test_mode`` falls and for four ``axi_clk`` cycles after, every output and register read its reset value. With the resets high as ``test_mode`` falls it failed, as it must (10 problems on release 1.0, 11 on revision 3). The same commit moved the lookup of the kit models of the four-state and scan shift checks into ``scripts/own/common.sh``, and both checks then gave the same results on both netlists.
+- ``.ci/run`` on a clean clone of commit 6c394e3, with an empty HOME and no ``build/``: passed in 1,602 s (27 minutes) with both releases' function checks, other runs sharing the cores. Global placement took 19 minutes of it, against 13 minutes for the whole placement stage on an idle machine.
+
 Other runs
 ----------
 
 - ``make rev3-views rev3-power NUM_CORES=8`` in a clone of commit a49fd08 (``runs/handoff-views-024.rst``): the integrator check passed at both corners and rejected each of the three broken LEFs; the LEF is byte for byte release 1.0's; full load 14.184 mW and idle 1.976 mW at the typical corner.
-- ``.ci/run`` on a clean clone of commit aad68a5, empty HOME and empty ``build/`` link: passed in 29 minutes with both releases' function checks, other runs sharing the cores.
 - ``signoff run signoff/bestla_ilp.toml --release`` for release 1.0 on a cache rebuilt from empty: SIGNOFF PASS (``runs/release-1.0.rst``).
 
 Worst paths

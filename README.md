@@ -6,7 +6,7 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 ## Status
 
-**Release 1.1** is revision 3 of the block (ID[15:8] = 0x03): RES_PRED_COUNT at 0x01C counts the macroblocks that have raised RES_PRED_ERROR (`doc/interface.rst`, Residual prediction control). It was made by ECO on the final database of release 1.0, so its pins, outline and placement are those of 1.0 and its LEF is byte for byte the same (`eco/rev3/README.rst`, `runs/022-rev3-eco.rst`). Its layout is run 024 (`make rev3` at commit 4ded127: 167 cells added beside the register unit, none of 1.0 moved, removed or resized). `make rev3-signoff` from a clean clone of commit a49fd08 passed every sign-off check but `drc` in both modes, and every own check on the revision 3 layout (the clock tree check by hand on that run's parasitics, since it runs after sign-off). DRC's main rules and five of the six extra-rule decks ended without a marker, but the deck extra4 had run for over four hours when the session ended, so that run gave no verdict. `signoff run signoff/bestla_ilp_rev3.toml --release` at commit 1848dfa gave **SIGNOFF PASS** (31 passed, `frozen`, `drc` of the main rules and `record` among them). Release 1.1 is therefore commit 1848dfa as a **candidate**, not yet signed off by `make rev3-signoff` (`runs/release-1.1.rst`).
+**Release 1.1** is revision 3 of the block (ID[15:8] = 0x03): RES_PRED_COUNT at 0x01C counts the macroblocks that have raised RES_PRED_ERROR (`doc/interface.rst`, Residual prediction control). It was made by ECO on the final database of release 1.0, so its pins, outline and placement are those of 1.0 and its LEF is byte for byte the same (`eco/rev3/README.rst`, `runs/022-rev3-eco.rst`). Its layout is run 024 (`make rev3` at commit 4ded127: 167 cells added beside the register unit, none of 1.0 moved, removed or resized). Release 1.1 is commit a33c7bf. `make rev3-signoff` from a clean clone of it gave **SIGNOFF PASS** in both modes (30 checks passed, DRC with the main rules and all six extra-rule decks), and every own check passed beside it, the clock tree check on sign-off's parasitics included. In a second clean clone, `signoff run signoff/bestla_ilp_rev3.toml --release` gave **SIGNOFF PASS** (31 passed, `frozen`, `goals` and `record` among them), and `signoff run signoff/bestla_ilp.toml --release` gave **SIGNOFF PASS** for release 1.0 (30 passed) (`runs/release-1.1.rst`).
 
 | Target | Limit | Release 1.1 (run 024) | Release 1.0 (run 021) | Source |
 |---|---|---|---|---|
@@ -22,22 +22,23 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 | Clock insertion and skew, slow corner | 2.7 ns, 0.6 ns | `core_clk` 2.137 to 2.645 ns, skew 0.508 ns; `axi_clk` 2.145 to 2.434 ns, skew 0.289 ns | `core_clk` 2.134 to 2.642 ns, skew 0.508 ns; `axi_clk` 2.087 to 2.337 ns, skew 0.250 ns | `scripts/own/clock_tree.tcl` on sign-off's parasitics |
 | Clock pin slew | 150 ps at the typical corner | pass | 104.3 ps | sign-off clocks |
 | Static IR drop | 3 % per rail (0.5 % the block's share) | 0.13 % | 0.13 % on VDD, 0.11 % on VSS | sign-off ir |
-| DRC | no marker | main rules: no marker (`--release`); extra rules: not finished | no marker, main rules and all six extra-rule decks | sign-off drc |
+| DRC | no marker | no marker, main rules and all six extra-rule decks | no marker, main rules and all six extra-rule decks | sign-off drc |
 | Full-load power, typical corner | reported | 14.184 mW | 14.109 mW | `make rev3-power`, `make power` |
 | Partial / full-load power | at most 55 % | 53.01 % | 52.73 % | `scripts/own/power_ratio.sh` |
 | Idle / full-load standard-cell power | at most 15 % | 14.05 % | 13.53 % | `scripts/own/power_ratio.sh` |
 | Scan | every chain shifts | 8 chains, chain 7 of 119 registers | 8 chains, chain 7 of 94 | `scripts/own/scan_shift.sh` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`; `make rev3-signoff` not finished (DRC extra rules) | SIGNOFF PASS (`make signoff`, commit 8a08ab6); SIGNOFF PASS with `--release` on the cache rebuilt from empty, at commit 80df2ab | `signoff run` |
+| Leaving scan test | registers at reset values after the interface's reset hold | pass (run alone after the release) | pass (run alone after the release) | `scripts/own/scan_exit.sh` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`make rev3-signoff` and `--release`, commit a33c7bf) | SIGNOFF PASS (`make signoff`, commit 8a08ab6); SIGNOFF PASS with `--release` at commit a33c7bf, and on the cache rebuilt from empty at commit 80df2ab | `signoff run` |
 
-Closed in release 1.1: the change of function with its interface, reference model, testbench patch and unit testbench, a review of the change by an engineer who had no part in it (`doc/design_review.rst`, C1 to C9), the ECO within the frozen pins, outline and placement, equivalence of the ECO layout with the patched synthesis and with the patched RTL, and the hand-off views, whose integrator check passes (`runs/handoff-views-024.rst`). Open: the extra-rule DRC decks extra0 and extra4 of `make rev3-signoff`, which had not ended. Not done: clock gating of the count's 25 registers (0.083 mW at idle), a top-level test of saturation, and a test of the reset hold after scan (review finding C6).
+Closed in release 1.1: the change of function with its interface, reference model, testbench patch and unit testbench, a review of the change by an engineer who had no part in it (`doc/design_review.rst`, C1 to C9), the ECO within the frozen pins, outline and placement, equivalence of the ECO layout with the patched synthesis and with the patched RTL, the full sign-off, and the hand-off views, whose integrator check passes (`runs/handoff-views-024.rst`). After the release, the own check `scripts/own/scan_exit.sh` was added for review finding C6 and passed on both releases' final netlists, and it fails as it must when the resets are not held (`make scan-exit`, `make rev3-scan-exit`). Not done: clock gating of the count's 25 registers (0.083 mW at idle) and a top-level test of saturation (C7, shown by the unit testbench only).
 
-**Release 1.0** stays as it was: commit 8a08ab6, the layout of run 021, signed off by `make signoff` (SIGNOFF PASS in both modes, DRC with all extra rules, every own check) and by `signoff run --release` (`runs/release-1.0.rst`). `make final` and `make signoff` still build and judge it. A rebuild from an empty cache (`make final NUM_CORES=8` at commit 30b00a5, 4 hours 4 minutes on a shared machine) gave a final database, DEF and netlist byte for byte those of run 021, and `signoff run signoff/bestla_ilp.toml --release` on that rebuild gave SIGNOFF PASS at commit 80df2ab (30 passed, `record` 19 of 19). `signoff/pending` is empty.
+**Release 1.0** stays as it was: commit 8a08ab6, the layout of run 021, signed off by `make signoff` (SIGNOFF PASS in both modes, DRC with all extra rules, every own check) and by `signoff run --release` (`runs/release-1.0.rst`). `make final` and `make signoff` still build and judge it. A rebuild from an empty cache (`make final NUM_CORES=8` at commit 30b00a5, 4 hours 4 minutes on a shared machine) gave a final database, DEF and netlist byte for byte those of run 021, and `signoff run signoff/bestla_ilp.toml --release` on that rebuild gave SIGNOFF PASS at commit 80df2ab (30 passed, `record` 19 of 19). At the release commit of 1.1, a33c7bf, `signoff run signoff/bestla_ilp.toml --release` still gives SIGNOFF PASS (30 passed, 51 minutes). `signoff/pending` is empty.
 
-Figures of release 1.1 come from commit a49fd08 (`make rev3-signoff` from a clean clone, run 024's layout) and of release 1.0 from commit 8a08ab6, unless the row names another run; later commits change only documents and records.
+Figures of release 1.1 come from commit a33c7bf (`make rev3-signoff` and `signoff run --release` from clean clones, run 024's layout) and of release 1.0 from commit 8a08ab6, unless the row names another run. The later commits change documents, records and own checks only: commit afb77fe adds the scan exit check to `make signoff` and `make rev3-signoff`, which the release runs therefore did not run.
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow through global placement. It passed on a clean clone of commit aad68a5 in 29 minutes, with a fresh HOME and an empty `build/` link, other runs sharing the cores; the later commits change only documents and records.
+CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow through global placement. It passed on a clean clone of commit 6c394e3 in 27 minutes (1,602 s), with an empty HOME and no `build/`, other runs sharing the cores. Global placement is most of it (19 minutes there, and 13 minutes for the whole placement stage on an idle machine).
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
