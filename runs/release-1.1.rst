@@ -70,7 +70,7 @@ Later commits
 -------------
 
 - Commit afb77fe added the own check ``scripts/own/scan_exit.sh`` (review finding C6) to ``make signoff`` and ``make rev3-signoff``, so the release runs above did not run it. Run alone (``make scan-exit``, ``make rev3-scan-exit``) on the final netlists of run 021 and run 024, it passed: with every register loaded with ones and then zeros through the chains, and both resets held low as ``test_mode`` falls and for four ``axi_clk`` cycles after, every output and register read its reset value. With the resets high as ``test_mode`` falls it failed, as it must (10 problems on release 1.0, 11 on revision 3). The same commit moved the lookup of the kit models of the four-state and scan shift checks into ``scripts/own/common.sh``, and both checks then gave the same results on both netlists.
-- ``.ci/run`` on a clean clone of commit 6c394e3, with an empty HOME and no ``build/``: passed in 1,602 s (27 minutes) with both releases' function checks, other runs sharing the cores. Global placement took 19 minutes of it, against 13 minutes for the whole placement stage on an idle machine.
+- ``.ci/run`` on a clean clone of commit 6c394e3, with an empty HOME and no ``build/``: passed in 1,602 s (27 minutes) with both releases' function checks, other runs sharing the cores. On a clean clone of commit edd13cf, on an otherwise idle machine, it passed in 1,283 s (21 minutes), 15 minutes of them in global placement.
 
 Other runs
 ----------

@@ -38,7 +38,7 @@ Figures of release 1.1 come from commit a33c7bf (`make rev3-signoff` and `signof
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow through global placement. It passed on a clean clone of commit 6c394e3 in 27 minutes (1,602 s), with an empty HOME and no `build/`, other runs sharing the cores. Global placement is most of it (19 minutes there, and 13 minutes for the whole placement stage on an idle machine).
+CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow through global placement. It passed on a clean clone of commit edd13cf in 21 minutes (1,283 s) on an otherwise idle machine, with an empty HOME and no `build/`. Global placement takes 15 minutes of that.
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
