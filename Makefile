@@ -30,7 +30,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl flow/chec
 CTS_INPUTS = $(STAMPS)/place flow/config.mk flow/cts.tcl flow/cts_balance.tcl flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/global_route.tcl
 ECO_INPUTS = $(STAMPS)/route flow/config.mk flow/global_route.tcl flow/eco.tcl $(SDC)
-FINAL_INPUTS = $(STAMPS)/eco flow/config.mk flow/touchup.tcl
+FINAL_INPUTS = $(STAMPS)/eco flow/config.mk flow/touchup.tcl flow/slew_buffer.tcl
 
 # Run a stage unless the hash of its inputs matches its stamp: $(1) stage, $(2) inputs, $(3) ORFS targets,
 # $(4) REV3_ for a stage of revision 3. The flow's targets of a stage run one after another (-j1): under a
