@@ -226,12 +226,12 @@ SRAM BIST
 
 The chip's BIST controller tests the five SRAMs through the ``bist_*`` pins, on ``clk``. Every pin is registered at the boundary, and ``bist_men[4:0]`` selects the macros (0 to 3 the residual line buffers LB0 to LB3, 4 the motion line buffer LBM). A session runs as follows:
 
-1. Raise ``bist_en``. The block enters BIST mode at once if no picture runs, and otherwise when the running picture ends. No picture can start while ``bist_en`` is high.
+1. Raise ``bist_en``. The block enters BIST mode at once if no picture runs, and otherwise when the running picture ends, if ``bist_en`` is still high then. A ``bist_en`` that falls first withdraws the request. No picture can start while ``bist_en`` is high.
 2. Wait at least four cycles of ``clk`` after ``bist_en`` rises, or after STATUS.BIST reads 1 if a picture was running.
-3. Present each access for one cycle, with ``bist_men`` and ``bist_addr`` and either ``bist_wen``, ``bist_din`` and ``bist_bm`` for a write or ``bist_ren`` for a read. The data of a read presented in cycle ``t`` appear on ``bist_dout`` in cycle ``t`` + 4, from the lowest-numbered macro whose ``bist_men`` bit was set.
+3. Present each access for one cycle, with ``bist_men`` and ``bist_addr`` and either ``bist_wen``, ``bist_din`` and ``bist_bm`` for a write or ``bist_ren`` for a read, never both. The data of a read presented in cycle ``t`` appear on ``bist_dout`` in cycle ``t`` + 4, from the lowest-numbered macro whose ``bist_men`` bit was set.
 4. Wait at least four cycles after the last access, then lower ``bist_en``.
 
-The macros take no access in the cycles around a change of their BIST enable, which is why the waits in steps 2 and 4 are needed.
+The macros take no access in the cycles around a change of their BIST enable, which is why the waits in steps 2 and 4 are needed. A core reset ends BIST mode. If ``bist_en`` is high as the core leaves reset, the block enters BIST mode again, and you must wait four cycles after STATUS.BIST reads 1 before the first access.
 
 Scan
 ----

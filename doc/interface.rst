@@ -38,7 +38,7 @@ Hold ``rst_n`` and ``axi_rst_n`` low while ``test_mode`` falls at the end of a s
 
 Each reset is synchronized in its own domain, assertion and release alike, by two flip-flops. The domain enters reset at the second or third rising edge of its clock after the pin falls, and leaves it at the second or third rising edge after the pin rises. Hold each reset low for at least four cycles of its own clock (33.3 ns for ``rst_n``, 66.7 ns for ``axi_rst_n``). The two resets are independent and may overlap in any way.
 
-While the core domain is in reset, ``base_res_ready``, ``base_mv_ready``, ``enh_ready`` and ``mv_req_ready`` are low, ``rec_valid``, ``mv_ans_valid`` and ``bist_dout`` are 0, and every FIFO, buffer and picture state is cleared. A transfer completed in the two or three cycles between the pin falling and the domain entering reset is discarded. After the core reset the block is idle: software starts a new picture, and every source begins again at the start of a picture. The register domain keeps running. It reads STATUS.CORE_RESET as 1 and STATUS.BUSY as 0, and a picture cut short by the reset raises no DONE. A START written while the core is in reset is dropped.
+While the core domain is in reset, ``base_res_ready``, ``base_mv_ready``, ``enh_ready`` and ``mv_req_ready`` are low, ``rec_valid``, ``mv_ans_valid``, ``mv_ans_intra``, ``mv_ans_part``, ``mv_ans_entry`` and ``bist_dout`` are 0, and every FIFO, buffer and picture state is cleared. A transfer completed in the two or three cycles between the pin falling and the domain entering reset is discarded. After the core reset the block is idle: software starts a new picture, and every source begins again at the start of a picture. The register domain keeps running. It reads STATUS.CORE_RESET as 1 and STATUS.BUSY as 0, and a picture cut short by the reset raises no DONE. A START written while the core is in reset is dropped.
 
 While the register domain is in reset, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low, and every register returns to its reset value. A picture in flight is not disturbed, because the core copied the size and PICTURE.RES_PRED at its start. Its events (DONE, FRAME_ERROR and RES_PRED_ERROR) are dropped if they come while the register domain is in reset. An event that comes in the cycle in which the register domain leaves reset may be kept or dropped.
 
@@ -131,7 +131,7 @@ Enhancement input (north)
      - in
      - 1 on the last beat of each macroblock
 
-The enhancement picture has 2 x ``WIDTH`` by 2 x ``HEIGHT`` macroblocks, sent in raster order, ``BEATS`` beats each. Inside a macroblock the beats carry the 16x16 luma samples in raster order, then the 8x8 Cb samples, then the 8x8 Cr samples, ``LANES`` samples a beat, and lane ``l`` carries the sample ``l`` columns right of the beat's first sample. At two lanes that is 128 luma beats, then 32 Cb and 32 Cr beats. ``enh_res_pred`` is read on the first beat of each macroblock and ignored on the others. The block counts beats itself. An ``enh_last`` that disagrees with that count on any beat sets IRQ_STATUS.FRAME_ERROR and changes nothing else. The north stream runs independently of the motion requests.
+The enhancement picture has 2 x ``WIDTH`` by 2 x ``HEIGHT`` macroblocks, sent in raster order, ``BEATS`` beats each. Inside a macroblock the beats carry the 16x16 luma samples in raster order, then the 8x8 Cb samples, then the 8x8 Cr samples, ``LANES`` samples a beat, and lane ``l`` carries the sample ``l`` columns right of the beat's first sample. At two lanes that is 128 luma beats, then 32 Cb and 32 Cr beats. ``enh_res_pred`` is read on the first beat of each macroblock and ignored on the others. The block counts beats itself. An ``enh_last`` that disagrees with that count on any beat sets IRQ_STATUS.FRAME_ERROR when that beat is taken from the north FIFO, as RES_PRED_ERROR is, and changes nothing else. The north stream runs independently of the motion requests.
 
 Reconstructed output (east)
 ---------------------------
@@ -181,9 +181,9 @@ Motion requests and answers (east)
      - out
      - four answered entries, the top left 8x8 block's in bits 63:0, then top right, bottom left and bottom right
 
-There is one request for each enhancement macroblock, in raster order. ``mv_req_ready`` stays low before a picture starts, after its last request and in reset. A request accepted in cycle ``t`` is answered in cycle ``t`` + 4, always, and answers have no back-pressure. The answer outputs other than ``mv_ans_valid`` keep their last value between answers, and are 0 after a core reset.
+There is one request for each enhancement macroblock, in raster order. ``mv_req_ready`` stays low before a picture starts, after its last request and in reset. A request accepted in cycle ``t`` is answered in cycle ``t`` + 4, always, and answers have no back-pressure. The answer outputs other than ``mv_ans_valid`` keep their last value between answers.
 
-``mv_req_ready`` is high only while the requested macroblock's four entries are already in the block's prefetch buffer, which holds two macroblocks. Back-to-back requests are accepted in consecutive cycles whenever the buffer holds both macroblocks. A request is seen inside the block only in the cycle after it is accepted, so while the buffer holds a single macroblock ``mv_req_ready`` is high at most every other cycle. Motion runs independently of the north stream. Requests may run ahead of the north stream by as many macroblocks as the base motion stream has delivered, two at least, and they may lag behind it by any number. The block then stops taking base motion until the requests catch up.
+``mv_req_ready`` is high only while the requested macroblock's four entries are already in the block's prefetch buffer, which holds two macroblocks. Back-to-back requests are accepted in consecutive cycles whenever the buffer holds both macroblocks. A request is seen inside the block only in the cycle after it is accepted, so while the buffer holds a single macroblock ``mv_req_ready`` is high at most every other cycle. Motion runs independently of the north stream. Requests never wait for the north stream. They may run ahead of it by as many macroblocks as the base motion stream has delivered, and lag behind it by any number. The block then stops taking base motion until the requests catch up.
 
 Register interface (south)
 --------------------------
@@ -250,9 +250,9 @@ The AXI4-Lite slave has 32-bit data and a 12-bit byte address, and runs on ``axi
      - RO, reset 0
      - [15:0] COUNT: macroblocks that have raised RES_PRED_ERROR since the count was last cleared, saturating at 0xFFFF
 
-Unmapped addresses and unused register bits read 0, and writes to them are ignored. Every response is OKAY. The write address and write data may arrive in either order or together, and one write and one read may be outstanding at a time. A write is performed in the cycle after the later of its two handshakes, and BVALID rises in the cycle after that. A read is performed in the cycle after its handshake, and RVALID rises in the cycle after that. If a read and a write are performed in the same cycle, the read returns the value from before the write. BVALID and RVALID stay high until the cycle in which BREADY and RREADY are high. Every input except BREADY and RREADY is registered before it is used, so the block cannot see a handshake until the cycle after it. Each of AWREADY, WREADY and ARREADY is therefore high for one cycle at a time, and while the slave is idle it is high every other cycle. Address bits 1:0 are ignored, and byte strobes apply to every register, the START and clear bits included.
+Unmapped addresses and unused register bits read 0, and writes to them are ignored. Every response is OKAY. The write address and write data may arrive in either order or together. The block takes one write and one read at a time. AWREADY and WREADY stay low from their handshakes until the write's response is taken, and ARREADY until the read data are taken, so you may present the next request at any time. A write is performed in the cycle after the later of its two handshakes, and BVALID rises in the cycle after that. A read is performed in the cycle after its handshake, and RVALID rises in the cycle after that. STATUS shows the core's state in the second core cycle of the ``axi_clk`` cycle in which the read is performed. If a read and a write are performed in the same cycle, the read returns the value from before the write. BVALID and RVALID stay high until the cycle in which BREADY and RREADY are high. Every input except BREADY and RREADY is registered before it is used, so the block cannot see a handshake until the cycle after it. Each of AWREADY, WREADY and ARREADY is therefore high for one cycle at a time, and while the slave is idle it is high every other cycle. Address bits 1:0 are ignored, and byte strobes apply to every register, the START and clear bits included.
 
-A START write with WIDTH 0, WIDTH above 64 or HEIGHT 0 starts nothing and sets SIZE_ERROR. A legal START starts a picture if the core is idle, out of reset and not in BIST mode, and is dropped otherwise, with no IRQ_STATUS bit set. A read performed at least one ``axi_clk`` cycle after the START write is performed sees BUSY at 1. The core copies WIDTH, HEIGHT and PICTURE.RES_PRED at the start, so a later write to SIZE or PICTURE affects only the next picture, whenever it comes. The picture ends when its last reconstructed beat has been taken, its last motion answer given and its last base residual block taken. DONE is then set and BUSY falls, within 8 core cycles. If a write to IRQ_STATUS clears a bit in the cycle in which its event arrives, the bit stays set.
+A START write with WIDTH 0, WIDTH above 64 or HEIGHT 0 starts nothing and sets SIZE_ERROR. SIZE_ERROR is set with the write, so a read performed in any later cycle sees it. A legal START starts a picture if the core is idle, out of reset and not in BIST mode, and is dropped otherwise, with no IRQ_STATUS bit set. A read performed at least one ``axi_clk`` cycle after the START write is performed sees BUSY at 1. The core copies WIDTH, HEIGHT and PICTURE.RES_PRED at the start, so a later write to SIZE or PICTURE affects only the next picture, whenever it comes. The picture ends when its last reconstructed beat has been taken, its last motion answer given and its last base residual block taken. DONE is then set and BUSY falls, within 8 core cycles. If a write to IRQ_STATUS clears a bit in the cycle in which its event arrives, the bit stays set.
 
 Residual prediction control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,4 +305,4 @@ SRAM BIST (south)
      - out
      - read data
 
-The BIST port runs on ``clk``, and every pin is registered at the boundary. The block enters BIST mode only while no picture runs, and a picture cannot start while ``bist_en`` is high. ``bist_en`` raised during a picture takes effect when the picture ends. STATUS.BIST shows the mode. Allow at least four cycles after ``bist_en`` rises (after STATUS.BIST reads 1, if it rose during a picture) before the first access, and after the last access before it falls, because the macros take no access in the cycles around a change of their BIST enable. An access presented in cycle ``t`` reaches the macros whose ``bist_men`` bit is set. The data of a read appear on ``bist_dout`` in cycle ``t`` + 4 and hold until the next BIST read, taken from the lowest-numbered macro whose ``bist_men`` bit was set. Functional reads do not change ``bist_dout``.
+The BIST port runs on ``clk``, and every pin is registered at the boundary. The block enters BIST mode only while no picture runs, and a picture cannot start while ``bist_en`` is high. ``bist_en`` raised during a picture takes effect when the picture ends, if it is still high then. A ``bist_en`` that falls first withdraws the request. STATUS.BIST shows the mode. A rise of ``bist_en`` in cycle ``t`` while no picture runs makes it 1 from cycle ``t`` + 2, and a rise during a picture from the cycle after BUSY falls. A fall of ``bist_en`` in cycle ``t`` makes it 0 from cycle ``t`` + 5. Allow at least four cycles after ``bist_en`` rises (after STATUS.BIST reads 1, if it rose during a picture) before the first access, and after the last access before it falls, because the macros take no access in the cycles around a change of their BIST enable. A core reset ends BIST mode. If ``bist_en`` is high as the core leaves reset, the block enters BIST mode again. Allow four cycles after STATUS.BIST reads 1 before the first access. An access presented in cycle ``t`` reaches the macros whose ``bist_men`` bit is set. The data of a read appear on ``bist_dout`` in cycle ``t`` + 4 and hold until the next BIST read, taken from the lowest-numbered macro whose ``bist_men`` bit was set. A read with no ``bist_men`` bit set leaves ``bist_dout`` as it was. Never raise ``bist_wen`` and ``bist_ren`` together. Functional reads do not change ``bist_dout``. Outside BIST mode the other ``bist_*`` pins are ignored.
