@@ -22,7 +22,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(addprefix $(ROOT)/,$(RTL))" SDC_FILE=$(ROOT)/$(SDC) BESTLA_SDC=$(ROOT)/$(SDC) \
 	PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/global_route.tcl
 
-# Inputs of each stage, by content; the RTL list comes from the design description, whose other entries do not count
+# Inputs of each stage, by content; the RTL list comes from the design description, whose other entries do not count.
+# List every project file that a stage's scripts source or read. A stage hashes the stamp of the stage before it, so
+# a file listed for an earlier stage counts for the later ones too.
 SYNTH_INPUTS = $(RTL) $(SDC) flow/config.mk flow/strict_sdc.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/prepare_netlist.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/io_pins.tcl flow/core_grid.tcl flow/macros.tcl flow/capture_registers.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_floorplan.tcl flow/check_constraints.tcl

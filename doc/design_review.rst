@@ -150,8 +150,8 @@ The plan was reviewed before any design work by engineers who had no part in it 
    * - P12
      - The power measurement was not fully defined.
      - minor
-     - ``partial`` is the bounded run (control off), ``partial_on`` the unbounded one, both with the base source offering every block.
-     - ``scripts/own/power_ratio.sh``, ``make power``
+     - ``partial`` (control off) and ``partial_on`` (control on) are both held to the 55 % bound, each with the base source offering every block. ``partial_on`` misses it at about 70 % in every release, and ``signoff/pending`` lists it.
+     - ``scripts/own/power_ratio.sh`` (fails on ``partial_on``), ``make power``
    * - C1
      - An event in the cycle of the write that clears RES_PRED_ERROR must leave the count at 1, as it leaves the bit set, or the count and the bit part.
      - serious

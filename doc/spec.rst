@@ -180,12 +180,12 @@ Clock gating and isolation
 
 Each unit has a coarse clock gate near the root of the tree, so that an idle block toggles little more than the trunk. Register banks (FIFO words, stage words, block-buffer halves, capture registers) have fine gates below it, and each SRAM has its own gate, enabled by an access or by BIST mode. Every gate is an ``ilp_clock_gate`` instance, and its enable comes straight from a register, because a gate's clock arrives earlier than its registers' clocks and that difference is taken from the enable path.
 
-Full load is the workload: back-to-back macroblocks with residual prediction and a motion request in every macroblock. Partial load is the same traffic with ``enh_res_pred`` at 0 in every macroblock and PICTURE.RES_PRED at 0, while the base source still offers every residual block, so that the saving is the block's own. Partial load with RES_PRED at 1 (the per-macroblock savings alone) is reported too, without a bound. Idle is both clocks running with no traffic, after configuration. The targets are idle standard-cell power at most 15 % of full-load standard-cell power, and partial-load power at most 55 % of full-load power, all from the final netlist with extracted parasitics, at the typical corner and with the testbench's activity.
+Full load is the workload: back-to-back macroblocks with residual prediction and a motion request in every macroblock. Partial load is the same traffic with motion inheritance on and residual prediction off in every macroblock (``enh_res_pred`` at 0), while the base source still offers every residual block, so that the saving is the block's own. It is measured with PICTURE.RES_PRED at 0 and at 1, because the driver must leave the control at 1 for a picture whose slices use adaptive residual prediction, even when every macroblock then sends ``enh_res_pred`` at 0 (``doc/interface.rst``, Residual prediction control). Idle is both clocks running with no traffic, after configuration. The targets are idle standard-cell power at most 15 % of full-load standard-cell power, and partial-load power at most 55 % of full-load power with the control at 0 and at 1, all from the final netlist with extracted parasitics, at the typical corner and with the testbench's activity. With the control at 1 the block still takes every base residual block into its line buffers, since it cannot know that no later macroblock will use it, and partial load then misses the target (about 70 % of full load in every release, listed in ``signoff/pending``).
 
 Power
 ~~~~~
 
-The table gives the measured power of the run 021 layout (commit ff612be) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``) in the run's worktree at that commit. ``make power`` in a clean clone of the release commit 8a08ab6, whose layout is the same, gave the same figures (``runs/release-1.0.rst``). The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load with the control off is 52.7 % of full load against the limit of 55 %, and idle power 13.4 % (13.53 % of standard-cell power, as ``scripts/own/power_ratio.sh`` counts it against the limit of 15 %). Against run 017 (commit a0484c6), whose table this one replaces, full load fell from 14.185 to 14.109 mW and idle from 1.929 to 1.893 mW, nearly all in the clock network (3.709 to 3.638 mW at full load, 1.090 to 1.054 mW at idle), with the three padding buffers that the ECO's clock balance took out above the stage words and two segment groups (``runs/019-routed-clock-balance.rst``). Against run 011 (commit e7d8338), the clock network fell from 4.150 to 3.638 mW at full load and from 1.453 to 1.054 mW at idle, when the tree builder's branches, buf_16 buffers on the ungated registers among them, gave way to the project's own clusters with buffers sized by load (``runs/015-balance-margin.rst``).
+The table gives the measured power of the run 021 layout (commit ff612be) at the typical corner, and full load at the slow corner, from the final netlist with the flow's extracted parasitics and the testbench's activity over each run's traffic window. ``make power`` generated it (``scripts/power_table.sh``) in the run's worktree at that commit. ``make power`` in a clean clone of the release commit 8a08ab6, whose layout is the same, gave the same figures (``runs/release-1.0.rst``). The clock network column is OpenSTA's Clock group (tree buffers and clock gates), registers its Sequential group, combinational logic its Combinational group and SRAMs its Macro group, each as internal plus switching power, and leakage is that of every group. The SRAM figures are estimates, because they rest on the macro's own Liberty power tables and the macro has no parasitics of its own. The slow corner uses the same activity with every capacitance scaled by 1.12. Partial load is 52.7 % of full load with the control off and 69.9 % with it on, against the limit of 55 %, which the second misses. Idle power is 13.4 % (13.53 % of standard-cell power, as ``scripts/own/power_ratio.sh`` counts it against the limit of 15 %). Against run 017 (commit a0484c6), whose table this one replaces, full load fell from 14.185 to 14.109 mW and idle from 1.929 to 1.893 mW, nearly all in the clock network (3.709 to 3.638 mW at full load, 1.090 to 1.054 mW at idle), with the three padding buffers that the ECO's clock balance took out above the stage words and two segment groups (``runs/019-routed-clock-balance.rst``). Against run 011 (commit e7d8338), the clock network fell from 4.150 to 3.638 mW at full load and from 1.453 to 1.054 mW at idle, when the tree builder's branches, buf_16 buffers on the ungated registers among them, gave way to the project's own clusters with buffers sized by load (``runs/015-balance-margin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ The table gives the measured power of the run 021 layout (commit ff612be) at the
      - 100.00 %
 
 
-Revision 3 (release 1.1, run 024) adds 167 cells, 25 of them registers on ``axi_clk`` that the ECO leaves ungated, since a clock gate would be a second gated branch to balance by hand for a register that changes a few times a picture. ``make rev3-power`` generated the table below in a clone of commit a49fd08 (``runs/022-rev3-eco.rst``). Full load rises by 0.075 mW to 14.184 mW and idle by 0.083 mW to 1.976 mW, nearly all in the clock network and the registers. Partial load with the control off comes to 53.01 % of full load and idle standard-cell power to 14.05 %, against the limits of 55 % and 15 % (``scripts/own/power_ratio.sh`` in ``make rev3-signoff``).
+Revision 3 (release 1.1, run 024) adds 167 cells, 25 of them registers on ``axi_clk`` that the ECO leaves ungated, since a clock gate would be a second gated branch to balance by hand for a register that changes a few times a picture. ``make rev3-power`` generated the table below in a clone of commit a49fd08 (``runs/022-rev3-eco.rst``). Full load rises by 0.075 mW to 14.184 mW and idle by 0.083 mW to 1.976 mW, nearly all in the clock network and the registers. Partial load comes to 53.01 % of full load with the control off (``scripts/own/power_ratio.sh`` in ``make rev3-signoff``) and to 70.1 % with it on, against the limit of 55 %, which the second misses. Idle standard-cell power comes to 14.05 %, against the limit of 15 %.
 
 .. list-table::
    :header-rows: 1

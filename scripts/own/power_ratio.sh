@@ -29,7 +29,7 @@ build_gate_bench "$netlist"
 # Simulate each run, cut its activity to the testbench's traffic window and report its power
 declare -A total
 declare -A cells
-for run in workload partial idle; do
+for run in workload partial partial_on idle; do
   simulate_run "$run"
   report_run_power "$run" "$netlist" "$spef" "$corner" "$annotated_limit" "$run"
   total[$run]=${power[total,total]}
@@ -38,14 +38,17 @@ for run in workload partial idle; do
 done
 
 # Judge the ratios
-read -r idle_pct partial_pct < <(python3 -c \
-  "print(f'{100 * ${cells[idle]} / ${cells[workload]}:.2f} {100 * ${total[partial]} / ${total[workload]}:.2f}')")
+read -r idle_pct partial_pct partial_on_pct < <(python3 -c \
+  "print(f'{100 * ${cells[idle]} / ${cells[workload]}:.2f} {100 * ${total[partial]} / ${total[workload]}:.2f} {100 * ${total[partial_on]} / ${total[workload]}:.2f}')")
 echo "power_ratio: idle / full load, standard cells: $idle_pct % (limit $idle_limit %)"
-echo "power_ratio: partial / full load, total: $partial_pct % (limit $partial_limit %)"
+echo "power_ratio: partial load, residual prediction control off / full load, total: $partial_pct % (limit $partial_limit %)"
+echo "power_ratio: partial load, residual prediction control on / full load, total: $partial_on_pct % (limit $partial_limit %)"
 problems=""
 python3 -c "import sys; sys.exit(0 if $idle_pct <= $idle_limit else 1)" \
   || problems="idle at $idle_pct % of full load; "
 python3 -c "import sys; sys.exit(0 if $partial_pct <= $partial_limit else 1)" \
-  || problems+="partial load at $partial_pct % of full load; "
+  || problems+="partial load with the control off at $partial_pct % of full load; "
+python3 -c "import sys; sys.exit(0 if $partial_on_pct <= $partial_limit else 1)" \
+  || problems+="partial load with the control on at $partial_on_pct % of full load; "
 [ -z "$problems" ] || fail "${problems%; }"
 echo "PASS"

@@ -6,9 +6,11 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 ## Status
 
+**The work is not complete.** Partial-load power with the residual prediction control at 1 (PICTURE.RES_PRED at 1 and `enh_res_pred` at 0 in every macroblock) misses the target of at most 55 % of full load in every release: 70.17 % on release 2.0, 70.12 % on 1.1 and 69.94 % on 1.0 (`make compact-power`, `make rev3-power` and `make power`, typical corner). The driver must leave the control at 1 for a picture whose slices use adaptive residual prediction, and the block then takes every base residual block into its line buffers, because it cannot know that no later macroblock will use it. `scripts/own/power_ratio.sh` judges both partial loads and fails on this one, so the own checks of `make signoff`, `make rev3-signoff` and `make compact-signoff` fail, and `signoff/pending` lists the miss. Partial load with the control at 0 meets the target, and so does every other target in the table below.
+
 **Release 2.0** is the compact derivative, commit 9768533: revision 3's function, registers and ID (release 1.1) in a block sized for 65 % utilization at the floorplan, core 1,952.64 x 1,394.82 um and die 1,972.80 x 1,417.50 um (2,796,444 um2, against the goal of at most 2,815,000 um2 in `signoff/bestla_ilp_compact.limits.toml`, and 81.0 % of release 1.0's die). Its plan is in `doc/spec.rst` (Floorplan, Power grid and Clock structure, each under "Compact variant"), and its review in `doc/design_review.rst` (D1 to D7, all closed). It is the flow variant `compact` of release 1.0's scripts (`flow/compact.mk`), started from the synthesis of `make rev3`, with release 1.0's pin names, layers, edges and order. Its layout is run 029 (`make compact NUM_CORES=8` from an empty build folder; `runs/029-compact-final.rst`), and its release record is `runs/release-2.0.rst`. In clean clones of commit 9768533 whose build folders were linked to run 029's cache (every stage skipped on matching input hashes), `make compact-signoff NUM_CORES=8` gave **SIGNOFF PASS** in both modes (29 checks passed, DRC with the main rules and all six extra-rule decks, in 72 minutes; run again where `lock` compares, 30 passed) with every own check passing beside it and the clock tree check after it, and `signoff run signoff/bestla_ilp_compact.toml --release` gave **SIGNOFF PASS** (31 passed, `lock`, `frozen`, `goals` and `record` among them). At the same commit, `signoff run --release` of `signoff/bestla_ilp.toml` and `signoff/bestla_ilp_rev3.toml` still give SIGNOFF PASS. `make compact-views` (the integrator check passed at both corners and rejected the three broken LEFs) and `make compact-power` (14.168 mW at full load and 1.975 mW idle, against 1.1's 14.184 and 1.976 mW) ran at that commit too. The figures of the 2.0 column below come from those runs on run 029's layout; the later commits change documents, records and the path report script (`scripts/path_report.tcl`, which now reads the parasitics before the constraints, as sign-off does).
 
-Closed in release 2.0: the plan and its review (D1 to D7), the flow variant with one set of scripts for both outlines (release 1.0's final DEF, netlist and database rebuilt byte for byte, run 027), the data slew bound of 1.25 ns (worst 1.150 ns, against release 1.0's 2.493 ns), launch branches of critical setup paths padded only to 0.4 ns below the latest sink at the tree (D1; the worst path launches 0.156 ns after its capture, against 0.203 ns in release 1.0), the like-for-like figures of every release in the table below, and the full sign-off and release runs. Open, and seen and left alone: the worst setup path's launch branch still carries 0.98 ns of balance padding and arrives 0.252 ns later than the 0.6 ns skew limit alone requires at sign-off, the margin that D1 keeps for the tree's growth (`runs/release-2.0.rst`, Worst paths); it costs that path setup slack, which is still +0.688 ns. `scripts/own/clock_tree.tcl`, the power scripts and the hand-off Liberty views read the Liberty in the kit's own folder (standard cells revision 0.1.4), while the flow and sign-off read the flow platform's copy (revision 0.1.3); on the compact layout the clock tree check read 0.036 ns later insertion with the newer revision than with the platform's (2.619 against 2.583 ns, a scratch run), so its figures err on the safe side there, and the power figures were not compared. Each round of the final touch-up routes the whole design again (three rounds on the compact layout, 5,972 s). The comment in `flow/compact.mk` still gives the density figures of the first plan (D7) and will be corrected with that file's next settings change, since any change to it reruns the compact flow. `flow/eco.tcl` keeps its own copy of the slew-net procedures of `flow/slew_buffer.tcl`, so that release 1.0's ECO stage inputs stay unchanged. Release 1.0's final database file, made again with the touch-up of commit 65cf1d3, differs in its bytes from the release's although its DEF and netlist are equal; the cause was not found. `signoff/pending` lists nothing.
+Closed in release 2.0: the plan and its review (D1 to D7), the flow variant with one set of scripts for both outlines (release 1.0's final DEF, netlist and database rebuilt byte for byte, run 027), the data slew bound of 1.25 ns (worst 1.150 ns, against release 1.0's 2.493 ns), launch branches of critical setup paths padded only to 0.4 ns below the latest sink at the tree (D1; the worst path launches 0.156 ns after its capture, against 0.203 ns in release 1.0), the like-for-like figures of every release in the table below, and the full sign-off and release runs. Open, and seen and left alone: the worst setup path's launch branch still carries 0.98 ns of balance padding and arrives 0.252 ns later than the 0.6 ns skew limit alone requires at sign-off, the margin that D1 keeps for the tree's growth (`runs/release-2.0.rst`, Worst paths); it costs that path setup slack, which is still +0.688 ns. `scripts/own/clock_tree.tcl`, the power scripts and the hand-off Liberty views read the Liberty in the kit's own folder (standard cells revision 0.1.4), while the flow and sign-off read the flow platform's copy (revision 0.1.3); on the compact layout the clock tree check read 0.036 ns later insertion with the newer revision than with the platform's (2.619 against 2.583 ns, a scratch run), so its figures err on the safe side there, and the power figures were not compared. Each round of the final touch-up routes the whole design again (three rounds on the compact layout, 5,972 s). The comment in `flow/compact.mk` still gives the density figures of the first plan (D7) and will be corrected with that file's next settings change, since any change to it reruns the compact flow. `flow/eco.tcl` keeps its own copy of the slew-net procedures of `flow/slew_buffer.tcl`, so that release 1.0's ECO stage inputs stay unchanged. Release 1.0's final database file, made again with the touch-up of commit 65cf1d3, differs in its bytes from the release's although its DEF and netlist are equal; the cause was not found.
 
 **Release 1.1** is revision 3 of the block (ID[15:8] = 0x03): RES_PRED_COUNT at 0x01C counts the macroblocks that have raised RES_PRED_ERROR (`doc/interface.rst`, Residual prediction control). It was made by ECO on the final database of release 1.0, so its pins, outline and placement are those of 1.0 and its LEF is byte for byte the same (`eco/rev3/README.rst`, `runs/022-rev3-eco.rst`). Its layout is run 024 (`make rev3` at commit 4ded127: 167 cells added beside the register unit, none of 1.0 moved, removed or resized). Release 1.1 is commit a33c7bf. `make rev3-signoff` from a clean clone of it gave **SIGNOFF PASS** in both modes (30 checks passed, DRC with the main rules and all six extra-rule decks), and every own check passed beside it, the clock tree check on sign-off's parasitics included. In a second clean clone, `signoff run signoff/bestla_ilp_rev3.toml --release` gave **SIGNOFF PASS** (31 passed, `frozen`, `goals` and `record` among them), and `signoff run signoff/bestla_ilp.toml --release` gave **SIGNOFF PASS** for release 1.0 (30 passed) (`runs/release-1.1.rst`).
 
@@ -28,7 +30,8 @@ Closed in release 2.0: the plan and its review (D1 to D7), the flow variant with
 | Static IR drop | 3 % per rail (0.5 % the block's share) | 0.13 % on VDD, 0.12 % on VSS | 0.13 % | 0.13 % on VDD, 0.11 % on VSS | sign-off ir |
 | DRC | no marker | no marker, main rules and all six extra-rule decks | no marker, main rules and all six extra-rule decks | no marker, main rules and all six extra-rule decks | sign-off drc |
 | Full-load power, typical corner | reported | 14.168 mW | 14.184 mW | 14.109 mW | `make compact-power`, `make rev3-power`, `make power` |
-| Partial / full-load power | at most 55 % | 52.94 % | 53.01 % | 52.73 % | `scripts/own/power_ratio.sh` |
+| Partial / full-load power, residual prediction control at 0 | at most 55 % | 52.94 % | 53.01 % | 52.73 % | `scripts/own/power_ratio.sh` |
+| Partial / full-load power, residual prediction control at 1 | at most 55 % | **70.17 %, missed** | **70.12 %, missed** | **69.94 %, missed** | `make compact-power`, `make rev3-power`, `make power`; `scripts/own/power_ratio.sh` fails on it |
 | Idle / full-load standard-cell power | at most 15 % | 14.06 % | 14.05 % | 13.53 % | `scripts/own/power_ratio.sh` |
 | Scan | every chain shifts | 8 chains, chain 7 of 119 | 8 chains, chain 7 of 119 registers | 8 chains, chain 7 of 94 | `scripts/own/scan_shift.sh` |
 | Leaving scan test | registers at reset values after the interface's reset hold | pass | pass (run alone after the release) | pass (run alone after the release) | `scripts/own/scan_exit.sh` |
@@ -36,7 +39,7 @@ Closed in release 2.0: the plan and its review (D1 to D7), the flow variant with
 
 Closed in release 1.1: the change of function with its interface, reference model, testbench patch and unit testbench, a review of the change by an engineer who had no part in it (`doc/design_review.rst`, C1 to C9), the ECO within the frozen pins, outline and placement, equivalence of the ECO layout with the patched synthesis and with the patched RTL, the full sign-off, and the hand-off views, whose integrator check passes (`runs/handoff-views-024.rst`). After the release, the own check `scripts/own/scan_exit.sh` was added for review finding C6 and passed on both releases' final netlists, and it fails as it must when the resets are not held (`make scan-exit`, `make rev3-scan-exit`). Not done: clock gating of the count's 25 registers (0.083 mW at idle) and a top-level test of saturation (C7, shown by the unit testbench only).
 
-**Release 1.0** stays as it was: commit 8a08ab6, the layout of run 021, signed off by `make signoff` (SIGNOFF PASS in both modes, DRC with all extra rules, every own check) and by `signoff run --release` (`runs/release-1.0.rst`). `make final` and `make signoff` still build and judge it. A rebuild from an empty cache (`make final NUM_CORES=8` at commit 30b00a5, 4 hours 4 minutes on a shared machine) gave a final database, DEF and netlist byte for byte those of run 021, and `signoff run signoff/bestla_ilp.toml --release` on that rebuild gave SIGNOFF PASS at commit 80df2ab (30 passed, `record` 19 of 19). At the release commit of 1.1, a33c7bf, `signoff run signoff/bestla_ilp.toml --release` still gives SIGNOFF PASS (30 passed, 51 minutes). After the compact variant's changes to shared scripts, `make final NUM_CORES=8` from an empty build folder at commit c59c9d2 gave release 1.0's final DEF, netlist and database byte for byte again (run 027, `runs/027-release-1.0-rebuild.rst`), and the final stage with the touch-up of commit 65cf1d3 gave the same DEF and netlist once more, though a database file of other bytes whose cause was not found (`runs/029-compact-final.rst`). At commit 9768533, the release commit of 2.0, `signoff run --release` gives SIGNOFF PASS for release 1.0 and for release 1.1 again (`runs/release-2.0.rst`). `signoff/pending` is empty.
+**Release 1.0** stays as it was: commit 8a08ab6, the layout of run 021, signed off by `make signoff` (SIGNOFF PASS in both modes, DRC with all extra rules, every own check) and by `signoff run --release` (`runs/release-1.0.rst`). `make final` and `make signoff` still build and judge it. A rebuild from an empty cache (`make final NUM_CORES=8` at commit 30b00a5, 4 hours 4 minutes on a shared machine) gave a final database, DEF and netlist byte for byte those of run 021, and `signoff run signoff/bestla_ilp.toml --release` on that rebuild gave SIGNOFF PASS at commit 80df2ab (30 passed, `record` 19 of 19). At the release commit of 1.1, a33c7bf, `signoff run signoff/bestla_ilp.toml --release` still gives SIGNOFF PASS (30 passed, 51 minutes). After the compact variant's changes to shared scripts, `make final NUM_CORES=8` from an empty build folder at commit c59c9d2 gave release 1.0's final DEF, netlist and database byte for byte again (run 027, `runs/027-release-1.0-rebuild.rst`), and the final stage with the touch-up of commit 65cf1d3 gave the same DEF and netlist once more, though a database file of other bytes whose cause was not found (`runs/029-compact-final.rst`). At commit 9768533, the release commit of 2.0, `signoff run --release` gives SIGNOFF PASS for release 1.0 and for release 1.1 again (`runs/release-2.0.rst`).
 
 Figures of release 1.1 come from commit a33c7bf (`make rev3-signoff` and `signoff run --release` from clean clones, run 024's layout) and of release 1.0 from commit 8a08ab6, unless the row names another run. The later commits change documents, records and own checks only: commit afb77fe adds the scan exit check to `make signoff` and `make rev3-signoff`, which the release runs therefore did not run.
 
