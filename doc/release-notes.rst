@@ -102,6 +102,11 @@ Every figure comes from run 029's layout at commit 9768533 (``make compact-signo
      - 52.94 %
      - 53.01 %
      - ``scripts/own/power_ratio.sh``
+   * - Partial-load power (control on)
+     - at most 55 % of full load
+     - 70.17 %, missed
+     - 70.12 %, missed
+     - ``make compact-power``, ``make rev3-power``
    * - Idle standard-cell power
      - at most 15 % of full load
      - 14.06 %
@@ -119,11 +124,12 @@ Sign-off
 - ``make compact-signoff NUM_CORES=8`` from a clean clone of commit 9768533, with ``build/flow``, ``build/rev3`` and ``build/compact`` linked to the build cache of runs 027 and 029, so that every stage was skipped on matching input hashes: SIGNOFF PASS in both modes, 29 checks passed, DRC's main rules and all six extra-rule decks without a marker (4,238 s), in 72 minutes. Every own check passed beside it (four-state, scan shift through the eight chains, scan exit, utilization and outline, TopMetal2 spacing and power ratios), and the clock tree check on sign-off's parasitics after it. That clone lay where sign-off finds no lock, so ``lock`` gave N/A there; run again in a clone where ``lock`` compares, the target gave SIGNOFF PASS with 30 checks passed, ``lock`` among them.
 - ``signoff run signoff/bestla_ilp_compact.toml --release`` from a second clean clone of commit 9768533: SIGNOFF PASS, 31 checks passed, ``lock``, ``frozen`` (release 1.0's pin order), ``goals`` (``die_area_um2`` 2,796,444 against at most 2,815,000), ``drc`` of the main rules and ``record`` among them, in 26 minutes.
 - At the same commit, ``signoff run --release`` still gives SIGNOFF PASS for release 1.0 (``signoff/bestla_ilp.toml``) and release 1.1 (``signoff/bestla_ilp_rev3.toml``, on its layout made again by ``make rev3``).
-- ``signoff/pending`` is empty.
+- ``signoff/pending`` was empty at the release commit.
 
 Not done
 ~~~~~~~~
 
+- Partial-load power with the residual prediction control at 1 (every macroblock's ``enh_res_pred`` at 0) misses the target of 55 % of full load in every release, because the block still takes every base residual block into its line buffers. Clear PICTURE.RES_PRED wherever the slice headers allow it (``doc/interface.rst``, Residual prediction control). ``signoff/pending`` lists the miss.
 - The sign-off runs judged run 029's cache and did not rebuild it. Run 029 is itself ``make compact`` from an empty build folder with the same stage inputs, its final stage run again after the touch-up change of commit 65cf1d3.
 - ``scripts/own/clock_tree.tcl``, the power scripts and the hand-off Liberty views read the kit's own Liberty folder (standard cells revision 0.1.4), while the flow and sign-off read the flow platform's copy (revision 0.1.3). On this layout the clock tree check reads 0.036 ns later insertion with the newer revision, so its figures are the more pessimistic; the power figures were not compared.
 - Each round of the final touch-up routes the whole design in detail again. The compact layout needed three rounds (two SRAM BIST inputs, then one scan-enable net), so its final stage took 5,972 s against 1,830 s for one round.
@@ -202,6 +208,10 @@ Every figure comes from run 024 (``make rev3-signoff`` and ``signoff run --relea
      - at most 55 % of full load
      - 53.01 %
      - ``scripts/own/power_ratio.sh``
+   * - Partial-load power (control on)
+     - at most 55 % of full load
+     - 70.12 %, missed
+     - ``make rev3-power``
    * - Idle standard-cell power
      - at most 15 % of full load
      - 14.05 %
@@ -217,7 +227,7 @@ Sign-off
 - ``make rev3-signoff NUM_CORES=8`` from a clean clone of commit a33c7bf, with ``build/flow`` linked to run 021's cache and ``build/rev3`` to run 024's, so that every stage was skipped: SIGNOFF PASS in both modes, 30 checks passed, DRC's main rules and all six extra-rule decks without a marker, in 3 hours 59 minutes. Every own check passed beside it (four-state, scan shift through the eight chains with chain 7 of 119, utilization, TopMetal2 spacing and power ratios), and the clock tree check on sign-off's parasitics after it.
 - ``signoff run signoff/bestla_ilp_rev3.toml --release`` from a second clean clone of commit a33c7bf: SIGNOFF PASS, 31 checks passed, ``frozen``, ``goals``, ``drc`` of the main rules and ``record`` among them.
 - Release 1.0 still gives SIGNOFF PASS with ``signoff run signoff/bestla_ilp.toml --release`` at commit a33c7bf (30 passed), and on a cache rebuilt from empty (``runs/release-1.0.rst``).
-- ``signoff/pending`` is empty.
+- ``signoff/pending`` was empty at the release commit.
 
 Not done
 ~~~~~~~~
@@ -304,6 +314,10 @@ Every figure comes from run 021 at commit 8a08ab6 (``make signoff``, or the tool
      - at most 55 % of full load
      - 52.73 %
      - ``scripts/own/power_ratio.sh``
+   * - Partial-load power (control on)
+     - at most 55 % of full load
+     - 69.94 %, missed
+     - ``make power``
    * - Idle standard-cell power
      - at most 15 % of full load
      - 13.53 %
@@ -318,7 +332,7 @@ Sign-off
 
 - ``make signoff`` of commit 8a08ab6, from a clean clone with an empty ``build/`` link whose ``flow`` folder was linked to run 021's build cache (every flow stage skipped on matching input hashes), ran for 3 hours 56 minutes: SIGNOFF PASS, 29 checks passed (N/A: frozen and rebuilt, none configured; levels, the block is flat; faults, none listed; record, a ``--record`` run writes its figures). DRC gave no marker over the main rules and all six extra-rule decks in 3 hours 53 minutes; density was not checked and the SRAMs are black boxes to DRC. Its ``--record`` step wrote the same figures as are committed in ``runs/signoff.csv``. The project's own checks passed beside it: four-state, scan shift through the eight chains, utilization, TopMetal2 spacing, power ratios and, last, the clock tree on sign-off's parasitics.
 - ``signoff run signoff/bestla_ilp.toml --release`` at the same commit, from a second clean clone: SIGNOFF PASS, 30 checks passed, ``record`` among them; it leaves the kit's extra DRC rules out for a block of over 10,000 cells.
-- ``signoff/pending`` is empty.
+- ``signoff/pending`` was empty at the release commit.
 
 Not done
 ~~~~~~~~
