@@ -306,3 +306,23 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0 markers, main rules and all six extra-rule decks
      - 1,250,940 (sign-off)
      - ``029-compact-final.rst``, ``release-2.0.rst``
+   * - 030
+     - ee3bc56
+     - release 1.0 to GDS from empty, then revision 3's ECO (``make rev3``), with ``flow/slew_buffer.tcl`` among the final stage's inputs; 1.0's final DEF, netlist and database byte for byte release 1.0's
+     - +0.350 (sign-off, 1.0)
+     - 0
+     - +0.045 (sign-off, fast corner)
+     - 0
+     - 0 markers, main rules
+     - 
+     - ``030-final-stage-inputs.rst``
+   * - 031
+     - ee3bc56
+     - compact variant from empty to the end of the ECO (run 029's figures); final stage stopped unfinished
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``030-final-stage-inputs.rst``

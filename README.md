@@ -8,6 +8,8 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 **The work is not complete.** Partial-load power with the residual prediction control at 1 (PICTURE.RES_PRED at 1 and `enh_res_pred` at 0 in every macroblock) misses the target of at most 55 % of full load in every release: 70.17 % on release 2.0, 70.12 % on 1.1 and 69.94 % on 1.0 (`make compact-power`, `make rev3-power` and `make power`, typical corner). The driver must leave the control at 1 for a picture whose slices use adaptive residual prediction, and the block then takes every base residual block into its line buffers, because it cannot know that no later macroblock will use it. `scripts/own/power_ratio.sh` judges both partial loads and fails on this one, so the own checks of `make signoff`, `make rev3-signoff` and `make compact-signoff` fail, and `signoff/pending` lists the miss. Partial load with the control at 0 meets the target, and so does every other target in the table below.
 
+The final stage now hashes `flow/slew_buffer.tcl`, which `flow/touchup.tcl` sources in its later rounds (commit ee3bc56). On a new machine with an empty build cache, `make rev3 NUM_CORES=8` at that commit (run 030) built release 1.0 to a final DEF, netlist and database byte for byte the released ones, and revision 3's ECO on it. `signoff run --release` then gave **SIGNOFF PASS** for release 1.0 (30 passed) and release 1.1 (31 passed, `frozen`, `goals` and `record` among them) at commit 53b3454 (`runs/030-final-stage-inputs.rst`). **Open:** the compact variant was built again only to the end of its ECO stage, with run 029's figures (run 031). Its final stage was stopped unfinished, so release 2.0's layout has not yet been built with the new hash, its final files have not been compared, and its `--release` run has not been made again. The 2.0 column below still comes from run 029's layout at commit 9768533.
+
 **Release 2.0** is the compact derivative, commit 9768533: revision 3's function, registers and ID (release 1.1) in a block sized for 65 % utilization at the floorplan, core 1,952.64 x 1,394.82 um and die 1,972.80 x 1,417.50 um (2,796,444 um2, against the goal of at most 2,815,000 um2 in `signoff/bestla_ilp_compact.limits.toml`, and 81.0 % of release 1.0's die). Its plan is in `doc/spec.rst` (Floorplan, Power grid and Clock structure, each under "Compact variant"), and its review in `doc/design_review.rst` (D1 to D7, all closed). It is the flow variant `compact` of release 1.0's scripts (`flow/compact.mk`), started from the synthesis of `make rev3`, with release 1.0's pin names, layers, edges and order. Its layout is run 029 (`make compact NUM_CORES=8` from an empty build folder; `runs/029-compact-final.rst`), and its release record is `runs/release-2.0.rst`. In clean clones of commit 9768533 whose build folders were linked to run 029's cache (every stage skipped on matching input hashes), `make compact-signoff NUM_CORES=8` gave **SIGNOFF PASS** in both modes (29 checks passed, DRC with the main rules and all six extra-rule decks, in 72 minutes; run again where `lock` compares, 30 passed) with every own check passing beside it and the clock tree check after it, and `signoff run signoff/bestla_ilp_compact.toml --release` gave **SIGNOFF PASS** (31 passed, `lock`, `frozen`, `goals` and `record` among them). At the same commit, `signoff run --release` of `signoff/bestla_ilp.toml` and `signoff/bestla_ilp_rev3.toml` still give SIGNOFF PASS. `make compact-views` (the integrator check passed at both corners and rejected the three broken LEFs) and `make compact-power` (14.168 mW at full load and 1.975 mW idle, against 1.1's 14.184 and 1.976 mW) ran at that commit too. The figures of the 2.0 column below come from those runs on run 029's layout; the later commits change documents, records and the path report script (`scripts/path_report.tcl`, which now reads the parasitics before the constraints, as sign-off does).
 
 Closed in release 2.0: the plan and its review (D1 to D7), the flow variant with one set of scripts for both outlines (release 1.0's final DEF, netlist and database rebuilt byte for byte, run 027), the data slew bound of 1.25 ns (worst 1.150 ns, against release 1.0's 2.493 ns), launch branches of critical setup paths padded only to 0.4 ns below the latest sink at the tree (D1; the worst path launches 0.156 ns after its capture, against 0.203 ns in release 1.0), the like-for-like figures of every release in the table below, and the full sign-off and release runs. Open, and seen and left alone: the worst setup path's launch branch still carries 0.98 ns of balance padding and arrives 0.252 ns later than the 0.6 ns skew limit alone requires at sign-off, the margin that D1 keeps for the tree's growth (`runs/release-2.0.rst`, Worst paths); it costs that path setup slack, which is still +0.688 ns. `scripts/own/clock_tree.tcl`, the power scripts and the hand-off Liberty views read the Liberty in the kit's own folder (standard cells revision 0.1.4), while the flow and sign-off read the flow platform's copy (revision 0.1.3); on the compact layout the clock tree check read 0.036 ns later insertion with the newer revision than with the platform's (2.619 against 2.583 ns, a scratch run), so its figures err on the safe side there, and the power figures were not compared. Each round of the final touch-up routes the whole design again (three rounds on the compact layout, 5,972 s). The comment in `flow/compact.mk` still gives the density figures of the first plan (D7) and will be corrected with that file's next settings change, since any change to it reruns the compact flow. `flow/eco.tcl` keeps its own copy of the slew-net procedures of `flow/slew_buffer.tcl`, so that release 1.0's ECO stage inputs stay unchanged. Release 1.0's final database file, made again with the touch-up of commit 65cf1d3, differs in its bytes from the release's although its DEF and netlist are equal; the cause was not found.
