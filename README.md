@@ -47,7 +47,7 @@ Figures of release 1.1 come from commit a33c7bf (`make rev3-signoff` and `signof
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow of release 1.0 and of the compact variant through global placement, each with its floorplan and scan check and `signoff run --early` on its placed database. It passed on a clean clone of commit 0895dda in 17 minutes (1,041 s), with an empty HOME and no `build/`, while the compact variant's final stage ran beside it on the same 15 cores, and on a clean clone of commit 830b7ef in 23 minutes (1,406 s) beside four DRC decks of the compact layout; the compact placement is its longest part. It failed at commit 809fe84: under CI's parallel make, the flow's targets of one stage shared the make's job slots, and the netlist step of release 1.0's synthesis started before Yosys had written the netlist. Commit ee7c768 runs a stage's flow targets one after another (`-j1`), which changes no stage's inputs, and CI then passed on a clean clone of it in 26 minutes (1,532 s), and on a clean clone of commit 3c0d987 in 31 minutes (1,872 s), each beside sign-off runs of release 2.0. Before the compact variant was added, it passed on a clean clone of commit edd13cf in 21 minutes (1,283 s) on an otherwise idle but slower machine.
+CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow of release 1.0 and of the compact variant through global placement, each with its floorplan and scan check and `signoff run --early` on its placed database. It passed on a clean clone of commit 0895dda in 17 minutes (1,041 s), with an empty HOME and no `build/`, while the compact variant's final stage ran beside it on the same 15 cores, and on a clean clone of commit 830b7ef in 23 minutes (1,406 s) beside four DRC decks of the compact layout; the compact placement is its longest part. It failed at commit 809fe84: under CI's parallel make, the flow's targets of one stage shared the make's job slots, and the netlist step of release 1.0's synthesis started before Yosys had written the netlist. Commit ee7c768 runs a stage's flow targets one after another (`-j1`), which changes no stage's inputs, and CI then passed on a clean clone of it in 26 minutes (1,532 s), and on a clean clone of commit 3c0d987 in 31 minutes (1,872 s), each beside sign-off runs of release 2.0. On a clean clone of commit 98b99aa it passed in 39 minutes (2,322 s), beside runs 030 and 031 on a slower machine. Before the compact variant was added, it passed on a clean clone of commit edd13cf in 21 minutes (1,283 s) on an otherwise idle but slower machine.
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
