@@ -92,6 +92,8 @@ Both ``--release`` runs ran side by side in the project (where ``lock`` compares
    power_ratio: partial load, residual prediction control on / full load, total: 69.94 % (limit 55 %)
    FAIL: partial load with the control on at 69.94 % of full load
 
+``make rev3-own-checks`` on revision 3's layout (1,197 s) passed the same checks, with chain 7 of 119 registers, and ``scripts/own/power_ratio.sh`` failed on the same row: idle 14.05 %, partial load 53.01 % with the control off and 70.12 % with it on, against 15 % and 55 %.
+
 Compact variant (run 031)
 -------------------------
 
