@@ -130,7 +130,7 @@ Not done
 ~~~~~~~~
 
 - Partial-load power with the residual prediction control at 1 (every macroblock's ``enh_res_pred`` at 0) misses the target of 55 % of full load in every release, because the block still takes every base residual block into its line buffers. Clear PICTURE.RES_PRED wherever the slice headers allow it (``doc/interface.rst``, Residual prediction control). ``signoff/pending`` lists the miss.
-- The sign-off runs judged run 029's cache and did not rebuild it. Run 029 is itself ``make compact`` from an empty build folder with the same stage inputs, its final stage run again after the touch-up change of commit 65cf1d3.
+- The sign-off runs judged run 029's cache and did not rebuild it. Run 029 is itself ``make compact`` from an empty build folder with the same stage inputs, its final stage run again after the touch-up change of commit 65cf1d3. The compact variant was built again later from an empty cache, with ``flow/slew_buffer.tcl`` among the final stage's inputs (runs 031 and 032, the final stage at commit 1246156). No sha256 of run 029's files was recorded, so that layout was compared by sign-off's record: ``signoff run signoff/bestla_ilp_compact.toml --release`` on it gave SIGNOFF PASS (31 passed, ``record`` 19 of 19), with each figure that ``runs/signoff.csv`` holds for the variant equal to the six digits written there (``runs/032-compact-final-stage.rst``).
 - ``scripts/own/clock_tree.tcl``, the power scripts and the hand-off Liberty views read the kit's own Liberty folder (standard cells revision 0.1.4), while the flow and sign-off read the flow platform's copy (revision 0.1.3). On this layout the clock tree check reads 0.036 ns later insertion with the newer revision, so its figures are the more pessimistic; the power figures were not compared.
 - Each round of the final touch-up routes the whole design in detail again. The compact layout needed three rounds (two SRAM BIST inputs, then one scan-enable net), so its final stage took 5,972 s against 1,830 s for one round.
 - The worst setup path's launch branch, below ``u_seq.u_position_gate``, still carries 0.98 ns of balance padding (a 0.62 ns delay cell and three buffers) and launches 0.252 ns later than the 0.6 ns skew limit alone requires at sign-off: the margin that the balance keeps for the tree's growth (``doc/design_review.rst``, D1; ``runs/release-2.0.rst``, Worst paths). The path meets setup with +0.688 ns.

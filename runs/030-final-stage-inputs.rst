@@ -98,3 +98,5 @@ Compact variant (run 031)
 -------------------------
 
 Run 031 reached the end of the ECO stage with run 029's figures: the global route's use of Metal2 and Metal3 (63.33 % and 61.69 %), the ECO's 1,146 hold buffers and 4,785,564 um of wire after routing again. Placement took 1,576 s, the clock tree 598 s, the route 6,108 s and the ECO 4,293 s. Its final stage started at 00:04 and was stopped, because at this machine's pace (run 029 took 5,972 s with three touch-up rounds, and the other stages here took 1.4 to 2.5 times as long as on the earlier machine) it could not end in time for this work to land. The compact layout was therefore not built again, its final files were not compared, and its ``--release`` run was not made. Its stamps up to the ECO are in the build cache, which the next session may find again.
+
+Run 032 then built the compact variant's final stage on these stamps and judged it (``runs/032-compact-final-stage.rst``).

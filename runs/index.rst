@@ -326,3 +326,13 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 
      - 
      - ``030-final-stage-inputs.rst``
+   * - 032
+     - 1246156
+     - compact variant's final stage with ``flow/slew_buffer.tcl`` among its inputs (stages up to the ECO of run 031 skipped); three touch-up rounds as in run 029; ``signoff run --release`` SIGNOFF PASS, ``record`` 19 of 19
+     - +0.688 (sign-off)
+     - 0
+     - +0.057 (sign-off, fast corner)
+     - 0
+     - 0 markers, main rules
+     - 1,250,940 (sign-off)
+     - ``032-compact-final-stage.rst``

@@ -8,7 +8,7 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 **The work is not complete.** Partial-load power with the residual prediction control at 1 (PICTURE.RES_PRED at 1 and `enh_res_pred` at 0 in every macroblock) misses the target of at most 55 % of full load in every release: 70.17 % on release 2.0, 70.12 % on 1.1 and 69.94 % on 1.0 (`make compact-power`, `make rev3-power` and `make power`, typical corner). The driver must leave the control at 1 for a picture whose slices use adaptive residual prediction, and the block then takes every base residual block into its line buffers, because it cannot know that no later macroblock will use it. `scripts/own/power_ratio.sh` judges both partial loads and fails on this one, so the own checks of `make signoff`, `make rev3-signoff` and `make compact-signoff` fail, and `signoff/pending` lists the miss. Partial load with the control at 0 meets the target, and so does every other target in the table below.
 
-The final stage now hashes `flow/slew_buffer.tcl`, which `flow/touchup.tcl` sources in its later rounds (commit ee3bc56). On a new machine with an empty build cache, `make rev3 NUM_CORES=8` at that commit (run 030) built release 1.0 to a final DEF, netlist and database byte for byte the released ones, and revision 3's ECO on it. `signoff run --release` then gave **SIGNOFF PASS** for release 1.0 (30 passed) and release 1.1 (31 passed, `frozen`, `goals` and `record` among them) at commit 53b3454 (`runs/030-final-stage-inputs.rst`). **Open:** the compact variant was built again only to the end of its ECO stage, with run 029's figures (run 031). Its final stage was stopped unfinished, so release 2.0's layout has not yet been built with the new hash, its final files have not been compared, and its `--release` run has not been made again. The 2.0 column below still comes from run 029's layout at commit 9768533.
+The final stage now hashes `flow/slew_buffer.tcl`, which `flow/touchup.tcl` sources in its later rounds (commit ee3bc56). On a new machine with an empty build cache, `make rev3 NUM_CORES=8` at that commit (run 030) built release 1.0 to a final DEF, netlist and database byte for byte the released ones, and revision 3's ECO on it. `signoff run --release` then gave **SIGNOFF PASS** for release 1.0 (30 passed) and release 1.1 (31 passed, `frozen`, `goals` and `record` among them) at commit 53b3454 (`runs/030-final-stage-inputs.rst`). `make compact NUM_CORES=8` built the compact variant from the same empty cache to the end of its ECO (run 031, commit ee3bc56) and then its final stage with the new hash (run 032, commit 1246156), in the same three touch-up rounds on the same nets as run 029. Release 2.0's final files have no recorded sha256, so run 032's layout was compared with the release by sign-off's record: `signoff run signoff/bestla_ilp_compact.toml --release` gave **SIGNOFF PASS** (31 passed, `frozen`, `goals` and `record` 19 of 19 among them), and each of the 17 figures that `runs/signoff.csv` holds for the compact variant came out equal to the six digits written there (`runs/032-compact-final-stage.rst`, which gives run 032's sha256 for the next comparison). The 2.0 column below comes from run 029's layout at commit 9768533; run 032 gave the same sign-off figures and the same power ratios.
 
 **Release 2.0** is the compact derivative, commit 9768533: revision 3's function, registers and ID (release 1.1) in a block sized for 65 % utilization at the floorplan, core 1,952.64 x 1,394.82 um and die 1,972.80 x 1,417.50 um (2,796,444 um2, against the goal of at most 2,815,000 um2 in `signoff/bestla_ilp_compact.limits.toml`, and 81.0 % of release 1.0's die). Its plan is in `doc/spec.rst` (Floorplan, Power grid and Clock structure, each under "Compact variant"), and its review in `doc/design_review.rst` (D1 to D7, all closed). It is the flow variant `compact` of release 1.0's scripts (`flow/compact.mk`), started from the synthesis of `make rev3`, with release 1.0's pin names, layers, edges and order. Its layout is run 029 (`make compact NUM_CORES=8` from an empty build folder; `runs/029-compact-final.rst`), and its release record is `runs/release-2.0.rst`. In clean clones of commit 9768533 whose build folders were linked to run 029's cache (every stage skipped on matching input hashes), `make compact-signoff NUM_CORES=8` gave **SIGNOFF PASS** in both modes (29 checks passed, DRC with the main rules and all six extra-rule decks, in 72 minutes; run again where `lock` compares, 30 passed) with every own check passing beside it and the clock tree check after it, and `signoff run signoff/bestla_ilp_compact.toml --release` gave **SIGNOFF PASS** (31 passed, `lock`, `frozen`, `goals` and `record` among them). At the same commit, `signoff run --release` of `signoff/bestla_ilp.toml` and `signoff/bestla_ilp_rev3.toml` still give SIGNOFF PASS. `make compact-views` (the integrator check passed at both corners and rejected the three broken LEFs) and `make compact-power` (14.168 mW at full load and 1.975 mW idle, against 1.1's 14.184 and 1.976 mW) ran at that commit too. The figures of the 2.0 column below come from those runs on run 029's layout; the later commits change documents, records and the path report script (`scripts/path_report.tcl`, which now reads the parasitics before the constraints, as sign-off does).
 
