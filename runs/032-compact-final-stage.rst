@@ -72,3 +72,13 @@ The run took 1,566 s. Its DRC ran the main rules only (a release leaves the kit'
    FAIL: partial load with the control on at 70.17 % of full load
 
 Not run again on this layout: the full ``make compact-signoff`` with the kit's extra DRC rules (run at commit 9768533 on run 029's layout), ``make compact-views`` and ``make compact-power`` beyond the power figures of the own check above.
+
+Releases 1.0 and 1.1 at the same commit
+---------------------------------------
+
+At commit 1d369bb, which added this record, ``signoff run --release`` of the other two releases ran again in the project with ``-j 4`` each, side by side and beside CI, on run 030's layouts:
+
+- ``signoff/bestla_ilp.toml``: SIGNOFF PASS, 30 checks passed, ``lock``, ``goals`` and ``record`` 19 of 19 among them, setup slack +0.350 ns and hold slack +0.045 ns, in 2,557 s.
+- ``signoff/bestla_ilp_rev3.toml``: SIGNOFF PASS, 31 checks passed, ``lock``, ``frozen`` 4 of 4, ``goals`` 7 of 7 and ``record`` 19 of 19 among them, in 2,569 s.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit 1d369bb in 1,850 s beside those two runs.

@@ -8,7 +8,7 @@ Bestla-ILP is the inter-layer block of a spatially scalable video decoder. For e
 
 **The work is not complete.** Partial-load power with the residual prediction control at 1 (PICTURE.RES_PRED at 1 and `enh_res_pred` at 0 in every macroblock) misses the target of at most 55 % of full load in every release: 70.17 % on release 2.0, 70.12 % on 1.1 and 69.94 % on 1.0 (`make compact-power`, `make rev3-power` and `make power`, typical corner). The driver must leave the control at 1 for a picture whose slices use adaptive residual prediction, and the block then takes every base residual block into its line buffers, because it cannot know that no later macroblock will use it. `scripts/own/power_ratio.sh` judges both partial loads and fails on this one, so the own checks of `make signoff`, `make rev3-signoff` and `make compact-signoff` fail, and `signoff/pending` lists the miss. Partial load with the control at 0 meets the target, and so does every other target in the table below.
 
-The final stage now hashes `flow/slew_buffer.tcl`, which `flow/touchup.tcl` sources in its later rounds (commit ee3bc56). On a new machine with an empty build cache, `make rev3 NUM_CORES=8` at that commit (run 030) built release 1.0 to a final DEF, netlist and database byte for byte the released ones, and revision 3's ECO on it. `signoff run --release` then gave **SIGNOFF PASS** for release 1.0 (30 passed) and release 1.1 (31 passed, `frozen`, `goals` and `record` among them) at commit 53b3454 (`runs/030-final-stage-inputs.rst`). `make compact NUM_CORES=8` built the compact variant from the same empty cache to the end of its ECO (run 031, commit ee3bc56) and then its final stage with the new hash (run 032, commit 1246156), in the same three touch-up rounds on the same nets as run 029. Release 2.0's final files have no recorded sha256, so run 032's layout was compared with the release by sign-off's record: `signoff run signoff/bestla_ilp_compact.toml --release` gave **SIGNOFF PASS** (31 passed, `frozen`, `goals` and `record` 19 of 19 among them), and each of the 17 figures that `runs/signoff.csv` holds for the compact variant came out equal to the six digits written there (`runs/032-compact-final-stage.rst`, which gives run 032's sha256 for the next comparison). The 2.0 column below comes from run 029's layout at commit 9768533; run 032 gave the same sign-off figures and the same power ratios.
+The final stage now hashes `flow/slew_buffer.tcl`, which `flow/touchup.tcl` sources in its later rounds (commit ee3bc56). On a new machine with an empty build cache, `make rev3 NUM_CORES=8` at that commit (run 030) built release 1.0 to a final DEF, netlist and database byte for byte the released ones, and revision 3's ECO on it. `signoff run --release` then gave **SIGNOFF PASS** for release 1.0 (30 passed) and release 1.1 (31 passed, `frozen`, `goals` and `record` among them) at commit 53b3454 (`runs/030-final-stage-inputs.rst`). `make compact NUM_CORES=8` built the compact variant from the same empty cache to the end of its ECO (run 031, commit ee3bc56) and then its final stage with the new hash (run 032, commit 1246156), in the same three touch-up rounds on the same nets as run 029. Release 2.0's final files have no recorded sha256, so run 032's layout was compared with the release by sign-off's record: `signoff run signoff/bestla_ilp_compact.toml --release` gave **SIGNOFF PASS** (31 passed, `frozen`, `goals` and `record` 19 of 19 among them), and each of the 17 figures that `runs/signoff.csv` holds for the compact variant came out equal to the six digits written there (`runs/032-compact-final-stage.rst`, which gives run 032's sha256 for the next comparison). The 2.0 column below comes from run 029's layout at commit 9768533; run 032 gave the same sign-off figures and the same power ratios. At commit 1d369bb, `signoff run --release` of releases 1.0 and 1.1 gave SIGNOFF PASS again (30 and 31 passed), so all three releases pass their `--release` runs on layouts built from an empty cache with the present stage inputs.
 
 **Release 2.0** is the compact derivative, commit 9768533: revision 3's function, registers and ID (release 1.1) in a block sized for 65 % utilization at the floorplan, core 1,952.64 x 1,394.82 um and die 1,972.80 x 1,417.50 um (2,796,444 um2, against the goal of at most 2,815,000 um2 in `signoff/bestla_ilp_compact.limits.toml`, and 81.0 % of release 1.0's die). Its plan is in `doc/spec.rst` (Floorplan, Power grid and Clock structure, each under "Compact variant"), and its review in `doc/design_review.rst` (D1 to D7, all closed). It is the flow variant `compact` of release 1.0's scripts (`flow/compact.mk`), started from the synthesis of `make rev3`, with release 1.0's pin names, layers, edges and order. Its layout is run 029 (`make compact NUM_CORES=8` from an empty build folder; `runs/029-compact-final.rst`), and its release record is `runs/release-2.0.rst`. In clean clones of commit 9768533 whose build folders were linked to run 029's cache (every stage skipped on matching input hashes), `make compact-signoff NUM_CORES=8` gave **SIGNOFF PASS** in both modes (29 checks passed, DRC with the main rules and all six extra-rule decks, in 72 minutes; run again where `lock` compares, 30 passed) with every own check passing beside it and the clock tree check after it, and `signoff run signoff/bestla_ilp_compact.toml --release` gave **SIGNOFF PASS** (31 passed, `lock`, `frozen`, `goals` and `record` among them). At the same commit, `signoff run --release` of `signoff/bestla_ilp.toml` and `signoff/bestla_ilp_rev3.toml` still give SIGNOFF PASS. `make compact-views` (the integrator check passed at both corners and rejected the three broken LEFs) and `make compact-power` (14.168 mW at full load and 1.975 mW idle, against 1.1's 14.184 and 1.976 mW) ran at that commit too. The figures of the 2.0 column below come from those runs on run 029's layout; the later commits change documents, records and the path report script (`scripts/path_report.tcl`, which now reads the parasitics before the constraints, as sign-off does).
 
@@ -47,7 +47,7 @@ Figures of release 1.1 come from commit a33c7bf (`make rev3-signoff` and `signof
 
 **RTL freeze.** The RTL is frozen again at commit 92127d1, after a change that the run 009 reports called for: the per-picture residual prediction control (PICTURE.RES_PRED) and the per-macroblock power savings, reviewed from their specification before the RTL (`doc/design_review.rst`, P1 to P12), the row selects decoded per line for the select path, and gates for the registers that were clocked in every cycle. The testbench was rebuilt for the control at commit 56593cf and passes on that RTL. The outline stays as fixed at the first freeze (`doc/spec.rst`, Floorplan).
 
-CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow of release 1.0 and of the compact variant through global placement, each with its floorplan and scan check and `signoff run --early` on its placed database. It passed on a clean clone of commit 0895dda in 17 minutes (1,041 s), with an empty HOME and no `build/`, while the compact variant's final stage ran beside it on the same 15 cores, and on a clean clone of commit 830b7ef in 23 minutes (1,406 s) beside four DRC decks of the compact layout; the compact placement is its longest part. It failed at commit 809fe84: under CI's parallel make, the flow's targets of one stage shared the make's job slots, and the netlist step of release 1.0's synthesis started before Yosys had written the netlist. Commit ee7c768 runs a stage's flow targets one after another (`-j1`), which changes no stage's inputs, and CI then passed on a clean clone of it in 26 minutes (1,532 s), and on a clean clone of commit 3c0d987 in 31 minutes (1,872 s), each beside sign-off runs of release 2.0. On a clean clone of commit 98b99aa it passed in 39 minutes (2,322 s), beside runs 030 and 031 on a slower machine. Before the compact variant was added, it passed on a clean clone of commit edd13cf in 21 minutes (1,283 s) on an otherwise idle but slower machine.
+CI (`.ci/run`, which calls `make ci`) runs the function checks of release 1.0 and of revision 3 (sign-off's lock, design, bench, coverage and mutants for each, the FIFO proofs and the unit testbenches, the revision 3 one included) beside the flow of release 1.0 and of the compact variant through global placement, each with its floorplan and scan check and `signoff run --early` on its placed database. It passed on a clean clone of commit 0895dda in 17 minutes (1,041 s), with an empty HOME and no `build/`, while the compact variant's final stage ran beside it on the same 15 cores, and on a clean clone of commit 830b7ef in 23 minutes (1,406 s) beside four DRC decks of the compact layout; the compact placement is its longest part. It failed at commit 809fe84: under CI's parallel make, the flow's targets of one stage shared the make's job slots, and the netlist step of release 1.0's synthesis started before Yosys had written the netlist. Commit ee7c768 runs a stage's flow targets one after another (`-j1`), which changes no stage's inputs, and CI then passed on a clean clone of it in 26 minutes (1,532 s), and on a clean clone of commit 3c0d987 in 31 minutes (1,872 s), each beside sign-off runs of release 2.0. On a clean clone of commit 98b99aa it passed in 39 minutes (2,322 s), beside runs 030 and 031 on a slower machine. On a clean clone of commit 1d369bb it passed in 31 minutes (1,850 s), beside the `--release` runs of releases 1.0 and 1.1. Before the compact variant was added, it passed on a clean clone of commit edd13cf in 21 minutes (1,283 s) on an otherwise idle but slower machine.
 
 The block is flat, so no flat-timing script across levels is needed. The sign-off command's `ir` check reports the static drop of each rail (VDD and VSS), so no own drop script is needed either.
 
