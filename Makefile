@@ -184,19 +184,24 @@ power: final
 
 # Revision 3: the RES_PRED_COUNT change, made by ECO on release 1.0's final database
 REV3 := build/rev3
-.PHONY: rev3-sources
-# Patch a fresh copy, and replace the sources only where it differs, so that a run that reads them meanwhile
-# keeps its files
-rev3-sources:
-	@mkdir -p $(REV3) && fresh=$$(mktemp -d $(REV3)/sources.XXXXXX) && cp -r rtl tb $$fresh/ && \
-	for patch in eco/rev3/*.patch; do \
-		echo "rev3: applying $$patch"; patch -s -p1 -d $$fresh < $$patch || { rm -rf $$fresh; exit 1; }; \
+
+# Patch a fresh copy of rtl/ and tb/ into $(1) with the patches $(2), and replace the sources only where it
+# differs, so that a run that reads them meanwhile keeps its files
+define patched_sources
+	@mkdir -p $(1) && fresh=$$(mktemp -d $(1)/sources.XXXXXX) && cp -r rtl tb $$fresh/ && \
+	for patch in $(2); do \
+		echo "$(notdir $(1)): applying $$patch"; patch -s -p1 -d $$fresh < $$patch || { rm -rf $$fresh; exit 1; }; \
 	done; \
-	if diff -r -q $$fresh/rtl $(REV3)/rtl >/dev/null 2>&1 && diff -r -q $$fresh/tb $(REV3)/tb >/dev/null 2>&1; then \
-		echo "rev3: sources unchanged"; rm -rf $$fresh; \
+	if diff -r -q $$fresh/rtl $(1)/rtl >/dev/null 2>&1 && diff -r -q $$fresh/tb $(1)/tb >/dev/null 2>&1; then \
+		echo "$(notdir $(1)): sources unchanged"; rm -rf $$fresh; \
 	else \
-		rm -rf $(REV3)/rtl $(REV3)/tb && mv $$fresh/rtl $$fresh/tb $(REV3)/ && rmdir $$fresh; \
+		rm -rf $(1)/rtl $(1)/tb && mv $$fresh/rtl $$fresh/tb $(1)/ && rmdir $$fresh; \
 	fi
+endef
+
+.PHONY: rev3-sources
+rev3-sources:
+	$(call patched_sources,$(REV3),eco/rev3/*.patch)
 
 REV3_BUILD := build/rev3/flow
 REV3_STAMPS := $(REV3_BUILD)/stamps
@@ -345,6 +350,84 @@ compact-views: compact
 
 compact-power: compact
 	$(COMPACT_OWN) scripts/power_table.sh $(COMPACT_FINAL_RESULTS)/6_final.v $(COMPACT_FINAL_RESULTS)/6_final.spef $(POWER_RUNS)
+
+# Release 2.1: the BIST mode change mended, made by ECO on release 2.0's final database
+BIST := build/bist
+.PHONY: bist-sources
+bist-sources:
+	$(call patched_sources,$(BIST),eco/rev3/*.patch eco/bist/*.patch)
+
+BIST_BUILD := build/bist/flow
+BIST_STAMPS := $(BIST_BUILD)/stamps
+BIST_RESULTS := $(BIST_BUILD)/results/ihp-sg13g2/bestla_ilp/bist
+BIST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/bist/design.json"))["files"]))')
+BIST_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/compact.mk WORK_HOME=$(ROOT)/$(BIST_BUILD) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(addprefix $(ROOT)/,$(BIST_RTL))" SDC_FILE=$(ROOT)/$(COMPACT_SDC) BESTLA_SDC=$(ROOT)/$(COMPACT_SDC)
+
+# Synthesize the patched RTL with the settings of revision 3's synthesis, from which release 2.0 was laid out;
+# equivalence compares the ECO layout with this netlist
+BIST_SYNTH_BUILD := $(BIST_BUILD)
+BIST_SYNTH_STAMPS := $(BIST_STAMPS)
+BIST_SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BIST_BUILD) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(addprefix $(ROOT)/,$(BIST_RTL))" SDC_FILE=$(ROOT)/$(SDC) BESTLA_SDC=$(ROOT)/$(SDC)
+BIST_SYNTH_INPUTS = $(BIST_RTL) $(SDC) flow/config.mk flow/strict_sdc.tcl
+.PHONY: bist-synth
+bist-synth: bist-sources
+	$(call stage,synth,$(BIST_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,BIST_SYNTH_)
+
+# Apply the ECO script to a copy of release 2.0's final database, as the flow variant bist, then report and GDS
+BIST_ECO_INPUTS = $(COMPACT_STAMPS)/final $(BIST_STAMPS)/synth $(COMPACT_COMMON) flow/config.mk flow/fastroute.tcl \
+	eco/bist/eco.tcl
+.PHONY: bist bist-eco
+bist: bist-eco
+bist-eco: compact bist-synth
+	@mkdir -p $(BIST_RESULTS)
+	@cp $(COMPACT_FINAL_RESULTS)/6_final.odb $(BIST_RESULTS)/6_0_release.odb
+	@for name in 6_0_release 6_1_fill 6_final; do cp $(COMPACT_FINAL_RESULTS)/6_final.sdc $(BIST_RESULTS)/$$name.sdc; done
+	$(call stage,eco,$(BIST_ECO_INPUTS),FLOW_VARIANT=bist run RUN_SCRIPT=$(ROOT)/eco/bist/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco do-6_report do-gds,BIST_)
+
+# Sign-off of release 2.1 beside the project's own checks on its layout, run as for release 2.0
+.PHONY: bist-signoff bist-signoff-run bist-own-checks bist-own-clock-tree bist-scan-exit bist-function bist-units \
+	bist-views bist-power bist-paths
+BIST_OWN = DESIGN_JSON=eco/bist/design.json OWN_BUILD=build/bist ID_REVISION=3
+BIST_SIGNOFF_SPEF := build/signoff/bestla_ilp_bist/parasitics
+bist-signoff: bist
+	$(call full_signoff,bist-)
+
+bist-signoff-run:
+	signoff run signoff/bestla_ilp_bist.toml -j $(NUM_CORES) --record
+
+bist-own-checks:
+	$(call own_checks,$(BIST_OWN),$(BIST_RESULTS),$(BIST_RESULTS)/6_final.odb,$(COMPACT_RESULTS)/2_floorplan.odb,$(COMPACT_OUTLINE))
+
+bist-own-clock-tree:
+	$(call own_clock_tree,$(BIST_RESULTS),$(BIST_SIGNOFF_SPEF))
+
+bist-scan-exit: bist
+	$(BIST_OWN) scripts/own/scan_exit.sh $(BIST_RESULTS)/6_final.v
+
+# Function checks of release 2.1, and the unit testbenches of the storage and register units on its RTL
+bist-function: bist-sources
+	signoff run signoff/bestla_ilp_bist.toml --only lock,design,bench,coverage,mutants --out build/signoff/bist-function -j $(NUM_CORES)
+
+bist-units: bist-sources
+	UNIT_RTL=$(BIST)/rtl UNIT_BUILD=$(ROOT)/build/bist/units bash tests/unit/run.sh tb_ilp_sram
+	bash tests/unit/run_rev3.sh $(BIST)/rtl
+
+# Hand-off views and power table of release 2.1
+BIST_VIEWS := build/bist/views
+bist-views: bist
+	scripts/views.sh $(BIST_RESULTS) $(COMPACT_SDC) $(BIST_VIEWS)
+	$(BIST_OWN) scripts/views_check.sh $(BIST_VIEWS) $(BIST_RESULTS)/6_final.odb
+
+bist-power: bist
+	$(BIST_OWN) scripts/power_table.sh $(BIST_RESULTS)/6_final.v $(BIST_RESULTS)/6_final.spef $(POWER_RUNS)
+
+bist-paths:
+	scripts/path_report.sh $(BIST_RESULTS)/6_final.odb $(or $(PATHS_SPEF),$(BIST_SIGNOFF_SPEF)) $(COMPACT_SDC) build/bist/paths
 
 # Worst paths with their clock latencies and the worst data slew, for the release records; on sign-off's parasitics
 # once a sign-off run has written them (PATHS_SPEF may name another SPEF or folder of CORNER.spef)

@@ -8,15 +8,18 @@ SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 OUT=${UNIT_BUILD:-build/units}
 mkdir -p "$OUT"
 
+# Take the RTL from another folder, such as a patched copy, when UNIT_RTL names one
+RTL=${UNIT_RTL:-rtl}
+
 CELLS=("$STDCELL/sg13g2_stdcell.v" "$STDCELL/sg13g2_udp.v")
 MACRO=("$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
 declare -A SOURCES=(
-  [tb_ilp_clock_reset]="rtl/ilp_clock_gate.sv rtl/ilp_reset_sync.sv"
-  [tb_ilp_fifo]="rtl/ilp_clock_gate.sv rtl/ilp_fifo.sv"
-  [tb_ilp_stage]="rtl/ilp_clock_gate.sv rtl/ilp_stage.sv"
-  [tb_ilp_sram]="rtl/ilp_clock_gate.sv rtl/ilp_reset_sync.sv rtl/ilp_sram_512x64.sv rtl/ilp_bist.sv"
-  [tb_ilp_axi_regs]="rtl/ilp_clock_gate.sv rtl/ilp_reset_sync.sv rtl/ilp_axi_regs.sv"
+  [tb_ilp_clock_reset]="$RTL/ilp_clock_gate.sv $RTL/ilp_reset_sync.sv"
+  [tb_ilp_fifo]="$RTL/ilp_clock_gate.sv $RTL/ilp_fifo.sv"
+  [tb_ilp_stage]="$RTL/ilp_clock_gate.sv $RTL/ilp_stage.sv"
+  [tb_ilp_sram]="$RTL/ilp_clock_gate.sv $RTL/ilp_reset_sync.sv $RTL/ilp_sram_512x64.sv $RTL/ilp_bist.sv"
+  [tb_ilp_axi_regs]="$RTL/ilp_clock_gate.sv $RTL/ilp_reset_sync.sv $RTL/ilp_axi_regs.sv"
 )
 
 benches=("$@")
