@@ -62,7 +62,9 @@ reason = "address bits 1:0 are ignored, and these write data bits and byte strob
 [frozen]
 start = "build/compact/flow/results/ihp-sg13g2/bestla_ilp/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the integrator keeps release 2.0's LEF pins, outline and placement; release 2.1 only replaces the next-state logic of the BIST mode change in place"
+except = ["_52722_", "_52723_", "_52725_", "_52726_", "_52727_", "_52728_", "_52730_", "_52732_", "_52733_", "_52734_",
+          "_52735_", "_55640_", "_55641_", "_59438_", "_59439_", "_59440_", "u_bist.guard*"]
+reason = "the integrator keeps release 2.0's LEF pins, outline and placement; release 2.1 only replaces the next-state logic of the BIST mode change in place. The excepted cells are the 16 gates of the old next-state logic, which the ECO removes, and the two guard registers, which stay in place under the names mode_pipe and mode_changed"
 
 # No cell of release 2.0 moves
 [[goal]]
