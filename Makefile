@@ -152,16 +152,18 @@ units:
 	UNIT_BUILD=$(ROOT)/build/units bash tests/unit/run.sh
 	bash tests/unit/run_motion.sh
 
-# What CI runs on every landing: the function checks of release 1.0 and revision 3 beside the flow to placement
+# What CI runs on every landing: the function checks of release 1.0, revision 3 and release 2.1 beside the flow
+# to placement
 .PHONY: ci-function ci-flow ci-compact
 ci:
-	@$(MAKE) --no-print-directory rev3-sources
+	@$(MAKE) --no-print-directory rev3-sources bist-sources
 	@$(MAKE) --no-print-directory -j3 -k ci-function ci-flow ci-compact
 
 ci-function:
 	@$(MAKE) --no-print-directory function NUM_CORES=6
 	@$(MAKE) --no-print-directory rev3-function NUM_CORES=6
-	@$(MAKE) --no-print-directory formal units rev3-units
+	@$(MAKE) --no-print-directory bist-function NUM_CORES=6
+	@$(MAKE) --no-print-directory formal units rev3-units bist-units
 
 ci-flow: place check-floorplan early
 

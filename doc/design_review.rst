@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and the plan. A second review of the plan added four cases (S1 to S4). The per-picture residual prediction control was reviewed from its specification before its RTL, by an engineer who had no part in it (P1 to P12). Revision 3's RES_PRED_COUNT was attacked from the requirements and the changed interface by an engineer who had no part in it, with a unit testbench of the register unit written from the interface (C1 to C8, ``tests/unit/run_rev3.sh``, named tests in quotes). The compact derivative of release 2.0 was reviewed from the requirements and its plan in the specification (Floorplan, Power grid and Clock structure, compact variant) before its first full run, by an engineer who had no part in the plan (D1 to D7). Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it. Run names are those of ``design.json`` (a run may hold several tests, such as ``motion,late``), and flow runs are recorded in ``runs/``.
+The plan was reviewed before any design work by engineers who had no part in it and worked only from the requirements and the plan. A second review of the plan added four cases (S1 to S4). The per-picture residual prediction control was reviewed from its specification before its RTL, by an engineer who had no part in it (P1 to P12). Revision 3's RES_PRED_COUNT was attacked from the requirements and the changed interface by an engineer who had no part in it, with a unit testbench of the register unit written from the interface (C1 to C8, ``tests/unit/run_rev3.sh``, named tests in quotes). The compact derivative of release 2.0 was reviewed from the requirements and its plan in the specification (Floorplan, Power grid and Clock structure, compact variant) before its first full run, by an engineer who had no part in the plan (D1 to D7). The mended BIST mode change of release 2.1 was reviewed against the interface and the integration notes by an engineer who had no part in the change, who also searched every other RTL file for the same fault (B1 to B4). Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or flow run that covers it. Run names are those of ``design.json`` (a run may hold several tests, such as ``motion,late``), and flow runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,23 @@ The plan was reviewed before any design work by engineers who had no part in it 
      - minor
      - The specification is corrected. The comment in ``flow/compact.mk`` that gives the old figures is corrected with the next change of its settings, since any change of that file reruns the compact flow from its floorplan.
      - read from run 026's floorplan
+   * - B1
+     - Releases 1.0 to 2.0 act on a change of ``bist_en`` only outside the three blocked cycles of the change before it. With ``bist_en`` low for one, two or three cycles between sessions, the macros drop the accesses of cycles ``t`` + 4 to ``t`` + 6, ``t`` + 5 or ``t`` + 4 after the rise, and STATUS.BIST misses the interface's figures.
+     - major
+     - Release 2.1 (``eco/bist/``): the mode follows the wanted mode through a fixed two-register delay, and ``access_block`` is 1 unless the wanted mode held one value in the four cycles before. The release notes of 1.0, 1.1 and 2.0 name the fault.
+     - ``+test=bist,bist_levels`` (21 failures on revision 3's RTL, none on release 2.1's), ``tests/unit`` ``tb_ilp_sram`` on release 2.1's RTL, and a random simulation of ``ilp_bist`` alone by the review
+   * - B2
+     - Another unit might lose or delay an input that changes back within a busy window in the same way.
+     - none
+     - None needed: every other place that samples an input only while idle either drops it as the documents say (a START while busy, in reset or in BIST mode) or holds it as a level or behind a handshake until it is taken.
+     - review of every file in ``rtl/``
+   * - B3
+     - If ``bist_en`` rises in the cycle in which a START is accepted, the START wins and BIST mode waits for the picture's end, although the interface says that no picture can start while ``bist_en`` is high.
+     - minor
+     - None: every release behaves so, and a controller that raises ``bist_en`` while software may start a picture must read STATUS.BIST before its first access anyway (integration notes, SRAM BIST, step 2).
+     - not tested
+   * - B4
+     - A core reset drops A_BIST_EN at once, so an access presented in the cycle before the core enters reset reaches the macro in the cycle before that change.
+     - minor
+     - None: every release behaves so, and the macro clock stops with the reset. The documents neither allow nor forbid an access just before a core reset.
+     - not tested

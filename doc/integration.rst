@@ -59,6 +59,27 @@ Release 2.0 is the compact derivative: revision 3's function, registers and ID (
 
 Build its views with ``make compact-views`` into ``build/compact/views/``.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the BIST mode change mended, made by ECO on release 2.0's final database (run 033, ``runs/033-bist-eco.rst``). Every access presented four or more cycles after a rise of ``bist_en`` reaches the macros, however short the low level before it (SRAM BIST, below). For you it changes the following against release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or rule
+     - Release 2.1 against 2.0
+   * - LEF, pins, outline, supply straps
+     - unchanged, the LEF byte for byte
+   * - GDS, netlists, SPEF
+     - new: 16 gates of the BIST unit removed and 5 added beside its registers, no cell moved
+   * - Liberty
+     - new, with port timing within a few picoseconds of 2.0's; the integrator check of run 033's views met every budget at both corners with release 2.0's worst slacks, +1.396 ns of setup at ``rec_ready`` and +0.194 ns of hold at ``irq``
+   * - Scan chains, registers, ID
+     - unchanged
+
+Build its views with ``make bist-views`` into ``build/bist/views/``.
+
 Hand-off views
 --------------
 
@@ -226,10 +247,12 @@ SRAM BIST
 
 The chip's BIST controller tests the five SRAMs through the ``bist_*`` pins, on ``clk``. Every pin is registered at the boundary, and ``bist_men[4:0]`` selects the macros (0 to 3 the residual line buffers LB0 to LB3, 4 the motion line buffer LBM). A session runs as follows:
 
-1. Raise ``bist_en``. The block enters BIST mode at once if no picture runs, and otherwise when the running picture ends, if ``bist_en`` is still high then. A ``bist_en`` that falls first withdraws the request. No picture can start while ``bist_en`` is high.
+1. Raise ``bist_en``. The block enters BIST mode within two cycles if no picture runs, and otherwise when the running picture ends, if ``bist_en`` is still high then. A ``bist_en`` that falls first withdraws the request. No picture can start while ``bist_en`` is high.
 2. Wait at least four cycles of ``clk`` after ``bist_en`` rises, or after STATUS.BIST reads 1 if a picture was running.
 3. Present each access for one cycle, with ``bist_men`` and ``bist_addr`` and either ``bist_wen``, ``bist_din`` and ``bist_bm`` for a write or ``bist_ren`` for a read, never both. The data of a read presented in cycle ``t`` appear on ``bist_dout`` in cycle ``t`` + 4, from the lowest-numbered macro whose ``bist_men`` bit was set.
 4. Wait at least four cycles after the last access, then lower ``bist_en``.
+
+The next session may start as soon as the cycle after ``bist_en`` falls. Releases 1.0, 1.1 and 2.0 drop the first accesses of a session whose ``bist_en`` was low for fewer than four cycles before it, so with those releases keep ``bist_en`` low for at least four cycles between sessions (release notes, Release 2.1).
 
 The macros take no access in the cycles around a change of their BIST enable, which is why the waits in steps 2 and 4 are needed. A core reset ends BIST mode. If ``bist_en`` is high as the core leaves reset, the block enters BIST mode again, and you must wait four cycles after STATUS.BIST reads 1 before the first access.
 

@@ -305,4 +305,4 @@ SRAM BIST (south)
      - out
      - read data
 
-The BIST port runs on ``clk``, and every pin is registered at the boundary. The block enters BIST mode only while no picture runs, and a picture cannot start while ``bist_en`` is high. ``bist_en`` raised during a picture takes effect when the picture ends, if it is still high then. A ``bist_en`` that falls first withdraws the request. STATUS.BIST shows the mode. A rise of ``bist_en`` in cycle ``t`` while no picture runs makes it 1 from cycle ``t`` + 2, and a rise during a picture from the cycle after BUSY falls. A fall of ``bist_en`` in cycle ``t`` makes it 0 from cycle ``t`` + 5. Allow at least four cycles after ``bist_en`` rises (after STATUS.BIST reads 1, if it rose during a picture) before the first access, and after the last access before it falls, because the macros take no access in the cycles around a change of their BIST enable. A core reset ends BIST mode. If ``bist_en`` is high as the core leaves reset, the block enters BIST mode again. Allow four cycles after STATUS.BIST reads 1 before the first access. An access presented in cycle ``t`` reaches the macros whose ``bist_men`` bit is set. The data of a read appear on ``bist_dout`` in cycle ``t`` + 4 and hold until the next BIST read, taken from the lowest-numbered macro whose ``bist_men`` bit was set. A read with no ``bist_men`` bit set leaves ``bist_dout`` as it was. Never raise ``bist_wen`` and ``bist_ren`` together. Functional reads do not change ``bist_dout``. Outside BIST mode the other ``bist_*`` pins are ignored.
+The BIST port runs on ``clk``, and every pin is registered at the boundary. The block enters BIST mode only while no picture runs, and a picture cannot start while ``bist_en`` is high. ``bist_en`` raised during a picture takes effect when the picture ends, if it is still high then. A ``bist_en`` that falls first withdraws the request. STATUS.BIST shows the mode. While no picture runs, STATUS.BIST is 1 in cycle ``c`` exactly when ``bist_en`` was high in at least one of cycles ``c`` - 5 to ``c`` - 2, so a rise of ``bist_en`` in cycle ``t`` makes it 1 from cycle ``t`` + 2 and a fall in cycle ``t`` makes it 0 from cycle ``t`` + 5, whatever ``bist_en`` did before. A rise during a picture makes it 1 from the cycle after BUSY falls. A core reset ends BIST mode. If ``bist_en`` is high as the core leaves reset, the block enters BIST mode again. Allow at least four cycles after ``bist_en`` rises (after STATUS.BIST reads 1, if it rose during a picture or as the core left reset) before the first access, and after the last access before it falls, because the macros take no access in the cycles around a change of their BIST enable. An access presented in cycle ``t`` reaches the macros whose ``bist_men`` bit is set. The data of a read appear on ``bist_dout`` in cycle ``t`` + 4 and hold until the next BIST read, taken from the lowest-numbered macro whose ``bist_men`` bit was set. A read with no ``bist_men`` bit set leaves ``bist_dout`` as it was. Never raise ``bist_wen`` and ``bist_ren`` together. Functional reads do not change ``bist_dout``. Outside BIST mode the other ``bist_*`` pins are ignored.
