@@ -1,6 +1,104 @@
 Release notes, Bestla-ILP
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the BIST mode change mended: the same function, registers, ID (0x03 in ID[15:8]), pins, outline and placement, made by ECO on release 2.0's final database (``eco/bist/``, run 033, ``runs/033-bist-eco.rst``). The release is commit f7dff82, at which its sign-off ran; these notes and the run record were written in the commits after it, which change documents and records only.
+
+The fault
+~~~~~~~~~
+
+Releases 1.0, 1.1 and 2.0 act on a change of ``bist_en`` only outside the three blocked cycles of the change before it. When ``bist_en`` is low for fewer than four cycles between two BIST sessions, the macros drop accesses that the interface allows from four cycles after the rise: those of cycles ``t`` + 4 to ``t`` + 6 with one cycle low, ``t`` + 4 and ``t`` + 5 with two, and ``t`` + 4 with three. A read presented in a dropped cycle leaves ``bist_dout`` as it was, so a controller compares stale data and can fail a good macro or pass a faulty one. STATUS.BIST then also misses the interface's figures, and a high level of ``bist_en`` shorter than four cycles after a fall may not show at all. With ``bist_en`` low for at least four cycles between sessions, every release behaves as the interface says.
+
+In release 2.1 every access presented four or more cycles after a rise of ``bist_en`` reaches the macros, whatever ``bist_en`` did before, and STATUS.BIST is 1 in cycle ``c`` exactly when ``bist_en`` was high in one of cycles ``c`` - 5 to ``c`` - 2 (``doc/interface.rst``, SRAM BIST). The macros still take no access in the cycle before, the cycle of and the cycle after each change of their BIST enable.
+
+What you must do
+~~~~~~~~~~~~~~~~
+
+- Replace the GDS, the Liberty views, the netlists and the SPEF (``make bist-views``, into ``build/bist/views/``). The LEF, the pins, the outline and the supply rule are release 2.0's.
+- A BIST controller may start the next session in the cycle after ``bist_en`` falls. Nothing else changes for the BIST controller, the driver or the test program: the same registers and ID, and the same eight scan chains, chain 7 of 119 registers.
+
+Figures
+~~~~~~~
+
+Every figure comes from run 033's layout (``make bist-signoff-run`` at commit f7dff82 and the own checks of ``make bist-signoff`` at commit 249163d on the same layout, or the tool the table names). The figures that the ECO cannot change are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 2.1
+     - Release 2.0
+     - Source
+   * - ECO cells
+     - none moved, at most 36 removed and 20 added (twice each estimate)
+     - 0 moved, 18 removed, 7 added: 16 gates out, 5 gates in, and the two renamed registers counted in both
+     - not an ECO
+     - sign-off frozen and goals
+   * - Setup slack, slow corner
+     - at least 0
+     - +0.688 ns (``func``)
+     - +0.688 ns (``func``)
+     - sign-off slack
+   * - Hold slack, every corner and mode
+     - at least 0
+     - +0.056 ns (``func``), +0.065 ns (``scan_shift``), fast corner, on release 2.0's worst path (``u_lb3.u_macro/A_BIST_DIN[7]``)
+     - +0.057 ns (``func``), +0.065 ns (``scan_shift``), fast corner
+     - sign-off slack
+   * - ``core_clk`` insertion and skew, slow corner
+     - 2.7 ns, 0.6 ns
+     - 2.106 to 2.619 ns, 0.513 ns
+     - 2.106 to 2.619 ns, 0.513 ns
+     - ``scripts/own/clock_tree.tcl`` on sign-off's parasitics
+   * - ``axi_clk`` insertion and skew, slow corner
+     - 2.7 ns, 0.6 ns
+     - 2.052 to 2.212 ns, 0.160 ns
+     - 2.055 to 2.211 ns, 0.156 ns
+     - ``scripts/own/clock_tree.tcl`` on sign-off's parasitics
+   * - Clock pin slew, typical corner
+     - 150 ps
+     - 105.9 ps
+     - 105.9 ps
+     - sign-off clocks
+   * - Static drop, VDD and VSS
+     - 3 % each, 0.5 % the block's share
+     - 0.13 % and 0.12 %
+     - 0.13 % and 0.12 %
+     - sign-off ir
+   * - Full-load and idle power, typical corner
+     - reported
+     - 14.167 mW and 1.975 mW
+     - 14.168 mW and 1.975 mW
+     - ``make bist-power``, ``make compact-power``
+   * - Partial-load power, control off and on
+     - at most 55 % of full load
+     - 52.93 % and 70.17 %, missed
+     - 52.94 % and 70.17 %, missed
+     - ``scripts/own/power_ratio.sh``
+   * - DRC
+     - no marker
+     - no marker, main rules and all six extra-rule decks
+     - no marker, main rules and all six extra-rule decks
+     - sign-off drc
+
+Sign-off
+~~~~~~~~
+
+- ``make bist-signoff-run`` at commit f7dff82, on run 033's layout: SIGNOFF PASS in both modes, 30 checks passed, DRC's main rules and all six extra-rule decks without a marker, in 108 minutes. The own checks of ``make bist-signoff`` on the same layout (at commit 249163d) passed but ``power_ratio``, which fails on the control-on partial load as listed, and the clock tree check passed on sign-off's parasitics.
+- ``signoff run signoff/bestla_ilp_bist.toml --release`` at commit 7faca2c: SIGNOFF PASS, 31 checks passed, ``lock``, ``frozen``, ``goals`` and ``record`` (19 of 19) among them, in 26 minutes.
+- ``signoff run --release`` still gives SIGNOFF PASS for releases 1.0 and 1.1 (commit 249163d) and 2.0 (commit f7dff82).
+- ``make bist-views``: the integrator check passed at both corners and rejected the three broken LEFs. ``make bist-power``: 14.167 mW at full load and 1.975 mW at idle at the typical corner, 11.967 mW at full load at the slow corner.
+- ``signoff/pending`` lists only the control-on partial-load miss.
+
+Not done
+~~~~~~~~
+
+- The ID is still 0x03, so software cannot tell release 2.1 from release 2.0 by it. A controller that keeps ``bist_en`` low for at least four cycles between sessions works with both.
+- A rise of ``bist_en`` in the cycle in which a START is accepted waits for the picture's end, and a core reset drops the macros' BIST enable without a guard cycle before it (``doc/design_review.rst``, B3 and B4). Every release behaves so, and neither case is tested.
+- Partial-load power with the residual prediction control at 1 misses its target, as in release 2.0, and every other open point of release 2.0 below still holds.
+
 Release 2.0
 -----------
 
@@ -129,6 +227,7 @@ Sign-off
 Not done
 ~~~~~~~~
 
+- Fault found after the release: with ``bist_en`` low for fewer than four cycles between BIST sessions, the macros drop the first accesses of the next session that the interface allows, and STATUS.BIST misses its figures (Release 2.1, The fault). Keep ``bist_en`` low for at least four cycles between sessions with this release.
 - Partial-load power with the residual prediction control at 1 (every macroblock's ``enh_res_pred`` at 0) misses the target of 55 % of full load in every release, because the block still takes every base residual block into its line buffers. Clear PICTURE.RES_PRED wherever the slice headers allow it (``doc/interface.rst``, Residual prediction control). ``signoff/pending`` lists the miss.
 - The sign-off runs judged run 029's cache and did not rebuild it. Run 029 is itself ``make compact`` from an empty build folder with the same stage inputs, its final stage run again after the touch-up change of commit 65cf1d3. The compact variant was built again later from an empty cache, with ``flow/slew_buffer.tcl`` among the final stage's inputs (runs 031 and 032, the final stage at commit 1246156). No sha256 of run 029's files was recorded, so that layout was compared by sign-off's record: ``signoff run signoff/bestla_ilp_compact.toml --release`` on it gave SIGNOFF PASS (31 passed, ``record`` 19 of 19), with each figure that ``runs/signoff.csv`` holds for the variant equal to the six digits written there (``runs/032-compact-final-stage.rst``).
 - ``scripts/own/clock_tree.tcl``, the power scripts and the hand-off Liberty views read the kit's own Liberty folder (standard cells revision 0.1.4), while the flow and sign-off read the flow platform's copy (revision 0.1.3). On this layout the clock tree check reads 0.036 ns later insertion with the newer revision, so its figures are the more pessimistic; the power figures were not compared.
@@ -232,6 +331,7 @@ Sign-off
 Not done
 ~~~~~~~~
 
+- Fault found after the release: with ``bist_en`` low for fewer than four cycles between BIST sessions, the macros drop the first accesses of the next session that the interface allows, and STATUS.BIST misses its figures (Release 2.1, The fault). Keep ``bist_en`` low for at least four cycles between sessions with this release.
 - The count's 25 registers are not clock-gated. They add 0.083 mW at idle (``doc/spec.rst``, Power).
 - The top-level testbench cannot reach saturation (65,535 events) or any count above 15, so the count's upper bits are shown at gate level by equivalence alone, and saturation by the unit testbench on the RTL (``doc/design_review.rst``, C7 and C9).
 - The reset hold after scan (C6) was not tested by the release's sign-off. The own check ``scripts/own/scan_exit.sh``, added after the release, passes on its final netlist.
@@ -337,6 +437,7 @@ Sign-off
 Not done
 ~~~~~~~~
 
+- Fault found after the release: with ``bist_en`` low for fewer than four cycles between BIST sessions, the macros drop the first accesses of the next session that the interface allows, and STATUS.BIST misses its figures (Release 2.1, The fault). Keep ``bist_en`` low for at least four cycles between sessions with this release.
 - The sign-off runs of the release commit judged run 021's cache and did not rebuild it. The flow was rebuilt from an empty cache later, at commit 30b00a5 (only the ``STUB`` stand-in taken out of the Makefile), in 4 hours 4 minutes, and its final database, DEF and netlist are byte for byte run 021's (``runs/release-1.0.rst``, Rebuild from an empty cache).
 - The SRAM power figures rest on the SRAM's own Liberty power and are estimates (``doc/spec.rst``, Power).
 - The cause of the two slow extra-rule DRC decks (3 hours 15 minutes and 3 hours 37 minutes on this layout) was not looked for.

@@ -336,3 +336,13 @@ One row for each run that reached a flow stage. Slack figures are at the slow co
      - 0 markers, main rules
      - 1,250,940 (sign-off)
      - ``032-compact-final-stage.rst``
+   * - 033
+     - 249163d
+     - release 2.1: ECO of the BIST mode change on run 032's database (16 gates removed, 5 added, two registers renamed, 13 nets routed); ``make bist-signoff-run`` at f7dff82 SIGNOFF PASS (30 passed, DRC with all six extra-rule decks) after the ``frozen`` except list; own checks pass but ``power_ratio`` as listed
+     - +0.688 (sign-off)
+     - 0
+     - +0.056 (sign-off, fast corner)
+     - 0
+     - 0 markers, main and extra rules
+     - 1,250,870 (sign-off)
+     - ``033-bist-eco.rst``

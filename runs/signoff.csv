@@ -16,6 +16,23 @@ bestla_ilp,setup_slack_ns,0.35006
 bestla_ilp,synth_cells,41828
 bestla_ilp,timed_endpoints,51298
 bestla_ilp,wire_length_um,5.06218e+06
+bestla_ilp_bist,bench_cycles_per_mb,197
+bestla_ilp_bist,bench_motion_latency,4
+bestla_ilp_bist,bench_traffic_end_ns,105864
+bestla_ilp_bist,bench_traffic_start_ns,355
+bestla_ilp_bist,cell_area_um2,1.25087e+06
+bestla_ilp_bist,core_area_um2,2.72358e+06
+bestla_ilp_bist,die_area_um2,2.79644e+06
+bestla_ilp_bist,excepted_endpoints,2286
+bestla_ilp_bist,exceptions,6
+bestla_ilp_bist,hold_slack_ns,0.05637
+bestla_ilp_bist,max_delays_ns,8.333
+bestla_ilp_bist,period_ns,8.333
+bestla_ilp_bist,power_mw,13.798
+bestla_ilp_bist,setup_slack_ns,0.687724
+bestla_ilp_bist,synth_cells,41842
+bestla_ilp_bist,timed_endpoints,51457
+bestla_ilp_bist,wire_length_um,4.78628e+06
 bestla_ilp_compact,bench_cycles_per_mb,197
 bestla_ilp_compact,bench_motion_latency,4
 bestla_ilp_compact,bench_traffic_end_ns,105864
